@@ -77,3 +77,11 @@ min = 14.375
 [[goal]]
 figure = "macro_area_um2"
 min = 956600.0
+
+# Outline at RTL freeze: the frozen netlist's 465,801 um2 of cells and the SRAMs' 956,638.8 um2 fill 52% of a
+# 2,735,461 um2 core, which with the pin margins is a die of about 840 x 3,361 um (2,823,682 um2), four times as
+# tall as wide
+[[goal]]
+figure = "die_area_um2"
+min = 2790000.0
+max = 2840000.0
