@@ -29,15 +29,9 @@ set core_width [expr {round($width / $site_width) * $site_width}]
 set core_height [expr {floor((4.0 * ($core_width + 2 * $margin_x) - 2 * $margin_y) / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2 and SRAMs %.0f um2 at %.0f%% need %.0f um2" \
   $cell_area $macro_area [expr {100 * $::env(CORE_UTILIZATION)}] $target]
-puts [format "floorplan: this synthesis gives CORE_WIDTH = %.2f CORE_HEIGHT = %.2f" $core_width $core_height]
+puts [format "floorplan: starting utilization %.2f%% of a %.2f x %.2f um core" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height]
 
-# Keep the outline frozen in the flow settings once it is set
-if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height $::env(CORE_HEIGHT)
-  puts [format "floorplan: frozen outline CORE_WIDTH = %.2f CORE_HEIGHT = %.2f, %.1f%% at this synthesis" \
-    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {4.0 * $die_width}]
 set core_y [expr {floor(($die_height - $core_height) / 2.0 / $row_height) * $row_height}]

@@ -8,9 +8,6 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CLOCK_PERIOD_NS := 8.695
 CORE_UTILIZATION := 0.52
 
-# Core outline, computed at the floorplan from the first synthesis (52% for cells and SRAMs) and frozen here
-CORE_WIDTH ?= 832.80
-CORE_HEIGHT ?= 3386.88
 
 # Floorplan: south region height, SRAM channel, gap between a lane's pairs (um)
 SOUTH_HEIGHT := 380
@@ -31,7 +28,7 @@ SDC_FUNC := constraints/srme_func.sdc
 SDC_SHIFT := constraints/srme_shift.sdc
 FLOW_DIR := flow
 
-export BUILD NUM_THREADS FRAC_W TOP RTL_FILES CLOCK_PERIOD_NS CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT
+export BUILD NUM_THREADS FRAC_W TOP RTL_FILES CLOCK_PERIOD_NS CORE_UTILIZATION
 export SOUTH_HEIGHT SRAM_CHANNEL PAIR_GAP PLACE_DENSITY GPL_TIMING_DRIVEN MAX_WIRE_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLATFORM_DIR SRAM_DIR SRAM_MASTER SDC_FUNC SDC_SHIFT FLOW_DIR
 export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -61,7 +58,7 @@ define run_stage
 	  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan macros pdn place_global place cts grt route final check_floorplan flow_clean FORCE
+.PHONY: synth floorplan macros pdn place_global place cts grt route route_repair final check_floorplan flow_clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -73,6 +70,7 @@ place: $(BUILD)/6_place.odb
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
+route_repair: $(BUILD)/10_repair.odb
 final: $(BUILD)/final.gds
 
 $(STAMPS)/synth: FORCE
@@ -82,7 +80,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run_stage,synth,yosys -q -l $(LOGS)/1_synth.log -c $(FLOW_DIR)/synth.tcl)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl,CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) UTIL=$(CORE_UTILIZATION) THREADS=$(NUM_THREADS))
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl,UTIL=$(CORE_UTILIZATION) THREADS=$(NUM_THREADS))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan,$(OPENROAD) -log $(LOGS)/2_floorplan.log $(FLOW_DIR)/floorplan.tcl)
@@ -113,35 +111,41 @@ $(BUILD)/6_place.odb: $(STAMPS)/place
 	$(call run_stage,place,$(OPENROAD) -log $(LOGS)/6_place.log $(FLOW_DIR)/place.tcl)
 
 $(STAMPS)/cts: $(BUILD)/6_place.odb FORCE
-	$(call stamp,$< $(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_clocks.tcl,THREADS=$(NUM_THREADS))
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/port_clocks.tcl $(FLOW_DIR)/clock_balance.tcl,THREADS=$(NUM_THREADS))
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	$(call run_stage,cts,$(OPENROAD) -log $(LOGS)/7_cts.log $(FLOW_DIR)/cts.tcl)
 
 $(STAMPS)/grt: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$< $(COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antennas.tcl,THREADS=$(NUM_THREADS))
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/clock_balance.tcl,THREADS=$(NUM_THREADS))
 
 $(BUILD)/8_grt.odb: $(STAMPS)/grt
 	$(call run_stage,grt,$(OPENROAD) -log $(LOGS)/8_grt.log $(FLOW_DIR)/grt.tcl)
 
 $(STAMPS)/route: $(BUILD)/8_grt.odb FORCE
-	$(call stamp,$< $(COMMON) $(FLOW_DIR)/route.tcl,THREADS=$(NUM_THREADS))
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antennas.tcl,THREADS=$(NUM_THREADS))
 
 $(BUILD)/9_route.odb: $(STAMPS)/route
 	$(call run_stage,route,$(OPENROAD) -log $(LOGS)/9_route.log $(FLOW_DIR)/route.tcl)
 
-$(STAMPS)/final: $(BUILD)/9_route.odb FORCE
-	$(call stamp,$< $(COMMON) $(FLOW_DIR)/final.tcl,THREADS=$(NUM_THREADS))
+$(STAMPS)/route_repair: $(BUILD)/9_route.odb FORCE
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/extract_saved.tcl $(FLOW_DIR)/clock_balance.tcl,THREADS=$(NUM_THREADS))
+
+$(BUILD)/10_repair.odb: $(STAMPS)/route_repair
+	$(call run_stage,route_repair,$(OPENROAD) -log $(LOGS)/10_repair.log $(FLOW_DIR)/route_repair.tcl)
+
+$(STAMPS)/final: $(BUILD)/10_repair.odb FORCE
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/report_corner.tcl,THREADS=$(NUM_THREADS))
 
 $(BUILD)/final.odb: $(STAMPS)/final
-	$(call run_stage,final,$(OPENROAD) -log $(LOGS)/10_final.log $(FLOW_DIR)/final.tcl)
+	$(call run_stage,final,$(OPENROAD) -log $(LOGS)/11_final.log $(FLOW_DIR)/final.tcl)
 
 # Stream the routed block with the kit's layer map and the cells' and SRAMs' layouts
 $(STAMPS)/gds: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def $(FLOW_DIR)/stream.py,THREADS=$(NUM_THREADS))
 
 $(BUILD)/final.gds: $(STAMPS)/gds
-	$(call run_stage,gds,(klayout -b -zz -r $(FLOW_DIR)/stream.py -rd def_file=$(BUILD)/final.def -rd out_file=$@.tmp > $(LOGS)/11_gds.log 2>&1; status=$$?; grep '^stream' $(LOGS)/11_gds.log; exit $$status))
+	$(call run_stage,gds,(klayout -b -zz -r $(FLOW_DIR)/stream.py -rd def_file=$(BUILD)/final.def -rd out_file=$@.tmp > $(LOGS)/12_gds.log 2>&1; status=$$?; grep '^stream' $(LOGS)/12_gds.log; exit $$status))
 
 check_floorplan: $(BUILD)/6_place.odb
 	openroad -no_init -no_splash -exit -log $(LOGS)/check_floorplan.log scripts/check_floorplan

@@ -95,6 +95,130 @@ foreach inst [$block getInsts] {
 }
 puts "place_global: $ties tie cells, $fenced of them fenced beside their channel loads"
 
+# Share ties: gather the tied pins of one kind and fence, up to 8 on a tie (the kit's fanout limit), and place
+# the tie at the centre of their box, inside its fence, so that tie nets stay short for the antenna rules. Each
+# pin is kept within 16 um of its tie here, which leaves legalization a few um within a reach of about 20 um.
+proc tie_output {tie} {
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+proc tie_centre {tie x0 y0 x1 y1} {
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {[$tie getGroup] ne "NULL"} {
+    set half_width [expr {[[$tie getMaster] getWidth] / 2}]
+    set half_height [expr {[[$tie getMaster] getHeight] / 2}]
+    set box [lindex [[[$tie getGroup] getRegion] getBoundaries] 0]
+    set x [expr {min(max($x, [$box xMin] + $half_width), [$box xMax] - $half_width)}]
+    set y [expr {min(max($y, [$box yMin] + $half_height), [$box yMax] - $half_height)}]
+  }
+  return [list $x $y]
+}
+set reach [um 16.0]
+set pins {}
+set buckets {}
+set order {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master]} continue
+  set net [[tie_output $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set fence [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  if {![llength $points]} continue
+  dict set pins $inst $points
+  lassign [lindex $points 0] x y
+  dict lappend buckets [list $master $fence [expr {$x / (2 * $reach)}] [expr {$y / (2 * $reach)}]] $inst
+  lappend order [list $y $x $inst $master $fence]
+}
+set taken {}
+set removed 0
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+  lassign $entry y x tie master fence
+  if {[dict exists $taken $tie]} continue
+  dict set taken $tie 1
+
+  # Rank the free ties of this kind and fence around this one by the distance to their loads
+  set nearby {}
+  foreach column {-1 0 1} {
+    foreach row {-1 0 1} {
+      set key [list $master $fence [expr {$x / (2 * $reach) + $column}] [expr {$y / (2 * $reach) + $row}]]
+      if {![dict exists $buckets $key]} continue
+      foreach other [dict get $buckets $key] {
+        if {[dict exists $taken $other]} continue
+        set distance 0
+        foreach point [dict get $pins $other] {
+          lassign $point pin_x pin_y
+          set distance [expr {max($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+        }
+        lappend nearby [list $distance $other]
+      }
+    }
+  }
+
+  # Take the nearest while every pin stays within reach of the tie
+  set points [dict get $pins $tie]
+  set x0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
+  set y1 [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+  set loads [llength $points]
+  set net [[tie_output $tie] getNet]
+  foreach candidate [lsort -integer -index 0 $nearby] {
+    set other [lindex $candidate 1]
+    set other_points [dict get $pins $other]
+    set box_x0 [tcl::mathfunc::min $x0 {*}[lmap point $other_points {lindex $point 0}]]
+    set box_x1 [tcl::mathfunc::max $x1 {*}[lmap point $other_points {lindex $point 0}]]
+    set box_y0 [tcl::mathfunc::min $y0 {*}[lmap point $other_points {lindex $point 1}]]
+    set box_y1 [tcl::mathfunc::max $y1 {*}[lmap point $other_points {lindex $point 1}]]
+    if {$loads + [llength $other_points] > 8} continue
+    lassign [tie_centre $tie $box_x0 $box_y0 $box_x1 $box_y1] centre_x centre_y
+    if {max($centre_x - $box_x0, $box_x1 - $centre_x) + max($centre_y - $box_y0, $box_y1 - $centre_y) > $reach} continue
+    lassign [list $box_x0 $box_x1 $box_y0 $box_y1] x0 x1 y0 y1
+    incr loads [llength $other_points]
+    dict set taken $other 1
+    set other_net [[tie_output $other] getNet]
+    foreach iterm [$other_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $other
+    odb::dbNet_destroy $other_net
+    incr removed
+  }
+
+  # Move the tie to the centre
+  lassign [tie_centre $tie $x0 $y0 $x1 $y1] centre_x centre_y
+  $tie setLocation [expr {$centre_x - [[$tie getMaster] getWidth] / 2}] [expr {$centre_y - [[$tie getMaster] getHeight] / 2}]
+}
+
+# Measure the shared ties from their centres
+set widest 0
+set farthest 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads 0
+  foreach iterm [[[tie_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set farthest [expr {max($farthest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts [format "place_global: %d tie cells shared down to %d, widest fanout %d, farthest load %.1f um" \
+  $ties [expr {$ties - $removed}] $widest [expr {$farthest / double($dbu)}]]
+
 # Stitch the chains by location now that flops have their places
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

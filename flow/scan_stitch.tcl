@@ -2,11 +2,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set south_top [expr {$core_y0 + $::env(SOUTH_HEIGHT)}]
-set lane_height [expr {($core_y1 - $south_top) / 3.0}]
 
 # Trace a clock pin back through clock gates and buffers to its port
 proc clock_port {iterm} {
@@ -29,9 +24,9 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Sort flops into chains: 0 to 5 two per lane, 6 for the south region, 7 for host_clk
-set chains [dict create 0 {} 1 {} 2 {} 3 {} 4 {} 5 {} 6 {} 7 {}]
-set lanes [dict create 0 {} 1 {} 2 {}]
+# Sort flops: host_clk flops make chain 7, and clk flops are taken apart into channels and the rest
+set host {}
+set logic {}
 set channels {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -41,16 +36,13 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set entry [list $inst $x $y]
   if {$clock eq "host_clk"} {
-    dict lappend chains 7 $entry
+    lappend host $entry
   } elseif {$clock ne "clk"} {
     error "scan: [$inst getName] is clocked by '$clock', neither clk nor host_clk"
-  } elseif {[$inst getGroup] ne "NULL" && [regexp {^channel_([abc])_} [[$inst getGroup] getName] -> letter]} {
+  } elseif {[$inst getGroup] ne "NULL" && [regexp {^channel_[abc]_} [[$inst getGroup] getName]]} {
     dict lappend channels [[$inst getGroup] getName] $entry
-  } elseif {$y < $south_top} {
-    dict lappend chains 6 $entry
   } else {
-    set lane [expr {min(2, int(($y - $south_top) / $lane_height))}]
-    dict lappend lanes $lane $entry
+    lappend logic $entry
   }
 }
 
@@ -82,8 +74,8 @@ proc channel_walk {entries} {
   return [concat [lsort -real -decreasing -index 1 $lower] [lsort -real -increasing -index 1 $upper]]
 }
 
-# Enter each channel once, from the lane's flop nearest its mouth, so that no scan link crosses a channel
-proc lane_order {logic walks} {
+# Enter each channel once, from the logic flop nearest its mouth, so that no scan link crosses a channel
+proc strip_order {logic walks} {
   set ordered [serpentine $logic]
   set after {}
   foreach walk $walks {
@@ -111,32 +103,33 @@ proc lane_order {logic walks} {
   return $segments
 }
 
-# Split each lane in two chains, between channels, never inside one
-foreach lane {0 1 2} {
-  set walks {}
-  dict for {name entries} $channels {
-    regexp {^channel_([abc])_} $name -> letter
-    if {[lsearch {a b c} $letter] == $lane} { lappend walks [channel_walk $entries] }
+# Lay every clk flop on one serpentine from the south edge to the north edge, with each channel walked from its mouth
+set walks [lmap name [lsort [dict keys $channels]] {channel_walk [dict get $channels $name]}]
+set segments [strip_order $logic $walks]
+puts "scan: [llength $logic] logic flops and [llength $walks] channels of [join [lmap walk $walks {llength $walk}] /] flops on one serpentine"
+
+# Cut it into seven chains of nearly equal length, at the segment end nearest each share, so that no channel is
+# split. Each share is taken afresh from what is left, so an early cut beside a channel is made up further north.
+set pieces {}
+set piece {}
+set left [llength [concat {*}$segments]]
+foreach segment $segments {
+  set share [expr {double($left) / (7 - [llength $pieces])}]
+  if {[llength $pieces] < 6 && [llength $piece] && [llength $piece] + [llength $segment] / 2.0 > $share} {
+    lappend pieces $piece
+    incr left -[llength $piece]
+    set piece {}
   }
-  set segments [lane_order [dict get $lanes $lane] $walks]
-  set total 0
-  foreach segment $segments { incr total [llength $segment] }
-  set first {}
-  set second {}
-  foreach segment $segments {
-    if {![llength $second] && [llength $first] + [llength $segment] / 2 <= $total / 2} {
-      lappend first {*}$segment
-    } else {
-      lappend second {*}$segment
-    }
-  }
-  dict set chains [expr {2 * $lane}] $first
-  dict set chains [expr {2 * $lane + 1}] $second
-  puts "scan: lane $lane walks [llength $walks] channels, each entered once"
+  lappend piece {*}$segment
 }
-foreach chain {6 7} {
-  dict set chains $chain [serpentine [dict get $chains $chain]]
+lappend pieces $piece
+
+# Number them from the south: chain 6 starts in the south region, chains 0 to 5 follow through lanes A, B and C
+set chains [dict create]
+foreach chain {0 1 2 3 4 5 6} piece [concat [lrange $pieces 1 end] [lrange $pieces 0 0]] {
+  dict set chains $chain $piece
 }
+dict set chains 7 [serpentine $host]
 
 # Stitch scan_in[n] through chain n to scan_out[n]
 set buffer_master [$db findMaster sg13g2_buf_2]
@@ -188,9 +181,21 @@ dict for {chain entries} $chains {
   $buffer setLocation [$last xMin] [$last yMin]
   $buffer setPlacementStatus PLACED
 
-  set line [format "chain %d: %5d flops, clock %s, first %s, last %s" $chain [llength $flops] \
-    [clock_port [[lindex $flops 0] findITerm CLK]] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  set regions {}
+  foreach flop $flops { dict incr regions [region_of $flop] }
+  set spread [lmap {region count} $regions {expr {$region eq "S" ? "south $count" : "lane $region $count"}}]
+  set line [format "chain %d: %5d flops, clock %s, %s, first %s, last %s" $chain [llength $flops] \
+    [clock_port [[lindex $flops 0] findITerm CLK]] [join $spread {, }] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
   puts "scan: $line"
   puts $report $line
 }
+
+# Report the spread of the clk chains
+set lengths [lmap chain {0 1 2 3 4 5 6} {llength [dict get $chains $chain]}]
+set mean [expr {[tcl::mathop::+ {*}$lengths] / 7.0}]
+set line [format "chains 0 to 6: %d to %d flops, mean %.1f, %+.1f%% to %+.1f%% of it" [tcl::mathfunc::min {*}$lengths] \
+  [tcl::mathfunc::max {*}$lengths] $mean [expr {100.0 * ([tcl::mathfunc::min {*}$lengths] / $mean - 1)}] \
+  [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] / $mean - 1)}]]
+puts "scan: $line"
+puts $report $line
 close $report
