@@ -131,3 +131,43 @@ proc add_checked_diodes {stage report} {
   puts "antennas: $added diodes put beside the pins that check_antennas reports, $joined cells joined the fences"
   return $added
 }
+
+# Put a diode beside each pin that still breaks the antenna rule on the routed wires and route those nets again.
+# The router puts other nets on the long layers than global route does, so the repair there cannot foresee
+# them. Every other cell is locked while the diodes are legalized, because moved cells once lost their pin
+# access (DRT-1231).
+proc route_antenna_rounds {stage antennas} {
+  set build $::build
+  set block [ord::get_db_block]
+  for {set round 1} {$antennas && $round <= 3} {incr round} {
+    remove_fillers
+    set locked {}
+    set diodes {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      if {[string match ANTENNA* [$inst getName]]} { dict set diodes [$inst getName] 1 }
+    }
+    global_route -start_incremental
+    add_checked_diodes $stage $build/reports/route_antennas.rpt
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Route each net with a new diode afresh
+    foreach inst [$block getInsts] {
+      if {![string match ANTENNA* [$inst getName]] || [dict exists $diodes [$inst getName]]} continue
+      set wire [[[$inst findITerm A] getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
+    set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
+    puts "$stage: $antennas antenna violations after diode round $round"
+  }
+  global_connect
+  return $antennas
+}

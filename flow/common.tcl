@@ -361,7 +361,7 @@ proc clock_summary {stage} {
       set ungated_b 0
       foreach iterm $sinks {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
+        if {![is_flop $inst]} continue
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         foreach corner {slow fast} {
           set time [clock_arrival $name $corner]
@@ -422,57 +422,18 @@ proc clock_summary {stage} {
   report_clock_skew -hold -scenes fast >> $::build/reports/${stage}_clocks.txt
 }
 
-# Hold back the ECO's slack on every path into the voltage flops while repairing: a setup uncertainty on their
-# clock pins makes repair treat the reserve as part of the period. Release it before timing is reported.
+# Hold back the ECO's slack on every path into the voltage and conducting voltage flops while repairing: a setup
+# uncertainty on their clock pins makes repair treat the reserve as part of the period. Release it before timing
+# is reported.
 set voltage_reserve 4.5
+proc voltage_clock_pins {} {
+  set pins [get_pins -of_objects [get_cells {u_lane_*.u_voltage_select.voltage* u_lane_*.u_voltage_select.conducting_voltage*}] -filter "lib_pin_name == CLK"]
+  if {[llength $pins] != 108} { error "reserve: [llength $pins] voltage and conducting voltage flops, 108 expected" }
+  return $pins
+}
 proc reserve_voltage_slack {} {
-  set pins [get_pins -of_objects [get_cells {u_lane_*.u_voltage_select.voltage*}] -filter "lib_pin_name == CLK"]
-  if {[llength $pins] != 54} { error "reserve: [llength $pins] voltage flops, 54 expected" }
-  set_clock_uncertainty -setup [expr {0.26 + $::voltage_reserve}] $pins
+  set_clock_uncertainty -setup [expr {0.26 + $::voltage_reserve}] [voltage_clock_pins]
 }
 proc release_voltage_slack {} {
-  unset_clock_uncertainty -setup [get_pins -of_objects [get_cells {u_lane_*.u_voltage_select.voltage*}] -filter "lib_pin_name == CLK"]
-}
-
-# Extract the routed layout with the kit's rules and annotate each corner as sign-off does. The rules are
-# nominal only, so the slow corner takes 1.12 and the fast corner 0.88 times the extracted capacitance (the
-# spread of the kit's max and min rule sets); via resistance is the technology LEF's.
-set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
-proc extract_corners {prefix} {
-  set tech [ord::get_db_tech]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    set ohms [lef_cut_resistance [$layer getName]]
-    if {$ohms ne ""} { $layer setResistance $ohms }
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $prefix.nom.spef
-  set handle [open $prefix.nom.spef]
-  set text [read $handle]
-  close $handle
-  if {![string match "*\*C_UNIT 1 PF*" $text] || ![string match "*\*D_NET*" $text]} {
-    error "extract: $prefix.nom.spef has no routed net or an unexpected capacitance unit"
-  }
-  dict for {corner scale} $::corner_capacitance {
-    set handle [open $prefix.$corner.spef w]
-    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $handle
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $prefix.$corner.spef
-  }
-  puts "extract: parasitics of $prefix read at the slow (C x1.12) and fast (C x0.88) corners"
-}
-
-# Cut resistance in ohms as the technology LEF states it
-proc lef_cut_resistance {name} {
-  set handle [open $::platform/lef/sg13g2_tech.lef]
-  set text [read $handle]
-  close $handle
-  if {[regexp "\nLAYER $name\\s*\n(.*?)\nEND $name" $text -> body]} {
-    regsub -all -line {#.*$} $body {} body
-    if {[regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)} $body -> ohms]} { return $ohms }
-  }
-  return ""
+  unset_clock_uncertainty -setup [voltage_clock_pins]
 }

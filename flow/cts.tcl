@@ -1,5 +1,6 @@
 # Clock tree
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 read_design 6_place
 read_constraints $::env(SDC_FUNC)
 set_placement_rc
@@ -107,7 +108,9 @@ for {set leaf 0} {$leaf < 3} {incr leaf} {
 }
 foreach pin $leaf_pins { dict set loads b [lsearch -all -inline -not -exact [dict get $loads b] $pin] }
 
-# Lay the trunk up the logic column, through the centroid of each region's loads
+# Lay the trunk up the logic column to the middle between the south region's loads and lane C's, and split it
+# there into a northern branch to lanes B and C and a southern branch back down to lane A and the south region.
+# The two end taps then see about the same wire, and the middle taps take the difference as pads.
 set trunk_x 0
 set total 0
 set centroids {}
@@ -126,30 +129,34 @@ foreach region {S a b c} {
 }
 set trunk_x [expr {$trunk_x / $total}]
 set spacing [um 450.0]
-set trunk_nodes {}
-set previous ""
-foreach region {S a b c} {
-  lassign [dict get $centroids $region] x y
-  if {$previous ne ""} {
-    set steps [expr {int(ceil(($y - $previous) / double($spacing)))}]
-    for {set step 1} {$step < $steps} {incr step} {
-      lappend trunk_nodes [list "" [expr {$previous + ($y - $previous) * $step / $steps}]]
-    }
-  }
-  lappend trunk_nodes [list $region $y]
-  set previous $y
+set middle [expr {([lindex [dict get $centroids S] 1] + [lindex [dict get $centroids c] 1]) / 2}]
+proc trunk_steps {from to spacing} {
+  set steps [expr {max(1, int(ceil(abs($to - $from) / double($spacing))))}]
+  set places {}
+  for {set step 1} {$step <= $steps} {incr step} { lappend places [expr {$from + ($to - $from) * $step / $steps}] }
+  return $places
+}
+set index 0
+proc trunk_buffer {input y} {
+  set net [odb::dbNet_create [ord::get_db_block] "clk_trunk_$::index"]
+  $net setSigType CLOCK
+  add_buffer $::buffer_8 "clk_trunk_buffer_$::index" $::trunk_x [expr {$y - [um 10.0]}] $input $net
+  incr ::index
+  return $net
 }
 set input $clock_net
+foreach y [trunk_steps [[$block getCoreArea] yMin] $middle $spacing] { set input [trunk_buffer $input $y] }
+set split $input
 set taps {}
-set index 0
-foreach node $trunk_nodes {
-  lassign $node region y
-  set net [odb::dbNet_create $block "clk_trunk_$index"]
-  $net setSigType CLOCK
-  add_buffer $buffer_8 "clk_trunk_buffer_$index" $trunk_x [expr {$y - [um 10.0]}] $input $net
-  if {$region ne ""} { dict set taps $region $net }
-  set input $net
-  incr index
+foreach branch {{b c} {a S}} {
+  set input $split
+  set previous $middle
+  foreach region $branch {
+    set y [lindex [dict get $centroids $region] 1]
+    foreach step [trunk_steps $previous $y $spacing] { set input [trunk_buffer $input $step] }
+    dict set taps $region $input
+    set previous $y
+  }
 }
 puts "cts: trunk of $index buffers at x [format %.1f [expr {$trunk_x / double($dbu)}]] um"
 
@@ -189,95 +196,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_summary cts_built
 
-# Delay each tap's ungated registers to the mean of its gated ones, since the tree builder balances neither
-# against the other. The pad goes at the root of the ungated tree and ahead of each ECO leaf.
-proc split_means {net} {
-  set free {}
-  set gated {}
-  foreach entry [clock_tree_nets $net] {
-    lassign $entry branch depth sinks
-    foreach iterm $sinks {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      set time [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]" slow]
-      if {$time eq ""} continue
-      if {$depth} { lappend gated $time } else { lappend free $time }
-    }
-  }
-  set mean_free [expr {[llength $free] ? [tcl::mathop::+ {*}$free] / [llength $free] : 0.0}]
-  set mean_gated [expr {[llength $gated] ? [tcl::mathop::+ {*}$gated] / [llength $gated] : 0.0}]
-  return [list $mean_free $mean_gated]
-}
-proc pad_pin {inst_name pin count prefix} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set box [$inst getBBox]
-  set dbu [$block getDefUnits]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $inst_name/$pin] \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -buffer_name ${prefix}_[incr ::pad_count]
-  }
-}
-set pad_count 0
-sta::worst_slack_cmd max
-foreach tap {clk_tap_buffer_south clk_tap_buffer_a clk_tap_buffer_b clk_tap_buffer_c} {
-  set regs [$block findNet [string map {clk_tap_buffer clk_tap} $tap]_regs]
-  if {$regs eq "NULL"} continue
-  set roots [list [[[$regs getFirstOutput] getInst] getName]]
-  if {$tap eq "clk_tap_buffer_b"} { lappend roots clk_leaf_buffer_b_0 clk_leaf_buffer_b_1 clk_leaf_buffer_b_2 }
-  set step 0.08
-  for {set round 0} {$round < 3} {incr round} {
-    lassign [split_means [[[$block findInst $tap] findITerm X] getNet]] free gated
-    set needed [expr {int(round(($gated - $free) / $step))}]
-    puts [format "cts: %s ungated mean %.3f ns, gated mean %.3f ns, %d pads" $tap $free $gated $needed]
-    if {$needed <= 0} break
-    foreach root $roots { pad_pin $root A $needed clk_pad }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set after [lindex [split_means [[[$block findInst $tap] findITerm X] getNet]] 0]
-    set step [expr {max(0.02, ($after - $free) / $needed)}]
-  }
-}
-
-# Balance the taps: delay the earlier ones with buffers ahead of the tap until each mean matches the latest.
-# Each round adds three quarters of the estimated need, because a long pad delays more per buffer than its
-# first buffers did, and a full estimate overshot the south tap by 0.2 ns.
-proc tap_mean {tap} {
-  set times {}
-  foreach entry [clock_tree_nets [[[[ord::get_db_block] findInst $tap] findITerm X] getNet]] {
-    foreach iterm [lindex $entry 2] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      set time [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]" slow]
-      if {$time ne ""} { lappend times $time }
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-set taps [dict create S clk_tap_buffer_south a clk_tap_buffer_a b clk_tap_buffer_b c clk_tap_buffer_c]
-sta::worst_slack_cmd max
-set means {}
-dict for {region tap} $taps { dict set means $region [tap_mean $tap] }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set step_delay 0.08
-dict for {region tap} $taps {
-  set added 0
-  for {set round 0} {$round < 5 && [dict get $means $region] < $latest - 0.04} {incr round} {
-    set needed [expr {max(1, int(0.75 * ($latest - [dict get $means $region]) / $step_delay))}]
-    lassign [center [$block findInst $tap]] x y
-    for {set count 0} {$count < $needed} {incr count} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $tap/A] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay_${region}_$added
-      incr added
-    }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set before [dict get $means $region]
-    dict set means $region [tap_mean $tap]
-    if {$needed > 0} { set step_delay [expr {max(0.02, ([dict get $means $region] - $before) / $needed)}] }
-  }
-  puts [format "cts: tap %s mean insertion delay %.3f ns after %d delay buffers (latest %.3f ns)" $tap [dict get $means $region] $added $latest]
-}
+# Delay every early branch of clk, gated or not, to the latest branch mean. The tree builder balances neither
+# the gated trees against the ungated ones nor the taps against each other.
+pull_late_gates cts [clock_branches clk] {estimate_parasitics -placement}
+balance_branches cts {estimate_parasitics -placement}
 
 # Give each SRAM clock pin a buffer of its own beside it, inside the channel's fence, so a long climb up the tree
 # keeps a sharp edge at the macro. Hang the buffer on the net that clocks the capture gate, then climb the tree

@@ -1,6 +1,7 @@
 # Final views and extracted timing
 source $::env(FLOW_DIR)/common.tcl
-read_design 9_route
+source $::env(FLOW_DIR)/extract.tcl
+read_design 10_repair
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
@@ -10,16 +11,21 @@ write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
-# Extract with the platform's rules and time both corners on the same parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
+# Extract as sign-off does, one set of parasitics for each corner
+extract_corners $build/final
 check_constraints final
 timing_summary final
 clock_summary final
+
+# Time each mode at each corner in a session of its own, as sign-off does
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set ::env(REPORT_MODE) $mode
+    set ::env(REPORT_CORNER) $corner
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) -log $build/logs/11_final_${mode}_$corner.log \
+      $::env(FLOW_DIR)/report_corner.tcl >@stdout 2>@stderr
+  }
+}
 
 # Draw the routed block
 save_image -width 400 $build/reports/final_layout.png

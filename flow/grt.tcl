@@ -18,6 +18,11 @@ global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 timing_summary grt_routed
 
+# Balance the clock branches again on the routed lengths, which the placement estimate of the tree missed most
+# at the SRAM channels and along the trunk
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_branches grt {estimate_parasitics -global_routing} 2 0.1 0.09
+
 # Repair slew and capacitance on the routed lengths, keeping a fifth of each limit in hand
 # Sign-off reads 12% more capacitance than these estimates: a stage-enable net across three lanes reached 384 fF
 # against 300 there after a placement repair.
