@@ -20,7 +20,9 @@ timing_summary grt_routed
 
 # Balance the clock branches again on the routed lengths, which the placement estimate of the tree missed most
 # at the SRAM channels and along the trunk
+# The legalizer must know the rows before insert_buffer places a pad, or it stops (SIGFPE in pointOffMacro).
 source $::env(FLOW_DIR)/clock_balance.tcl
+detailed_placement
 balance_branches grt {estimate_parasitics -global_routing} 2 0.1 0.09
 
 # Repair slew and capacitance on the routed lengths, keeping a fifth of each limit in hand
