@@ -22,6 +22,7 @@ foreach mode {func shift} {
   foreach corner {slow fast} {
     set ::env(REPORT_MODE) $mode
     set ::env(REPORT_CORNER) $corner
+    set ::env(REPORT_ODB) $build/final.odb.tmp
     exec openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) -log $build/logs/11_final_${mode}_$corner.log \
       $::env(FLOW_DIR)/report_corner.tcl >@stdout 2>@stderr
   }

@@ -9,7 +9,7 @@ set views {
 lassign [dict get $views $corner] cell_view sram_view
 read_liberty $::env(PLATFORM_DIR)/lib/$cell_view.lib
 read_liberty $::env(SRAM_DIR)/lib/$::env(SRAM_MASTER)_$sram_view.lib
-read_db $build/final.odb
+read_db [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "$build/final.odb"}]
 read_spef $build/final.$corner.spef
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
