@@ -47,10 +47,11 @@ global_route -start_incremental
 # Routing moves the SRAM channels' branches and some far leaves by up to 0.3 ns from the estimates.
 lift_early_branches route_repair 0.42 0.09
 
-# Repair setup with the voltage reserve held back, then hold at both corners. The routed nets keep their
-# extracted parasitics, and the platform's wire values serve the estimates of new nets, which carry no wire
-# until they are routed, so hold keeps a margin of 0.05 ns.
+# Repair slew and capacitance, setup with the voltage reserve held back, then hold at both corners. The routed
+# nets keep their extracted parasitics, and the platform's wire values serve the estimates of new nets, which
+# carry no wire until they are routed, so hold keeps a margin of 0.05 ns.
 source $::platform/setRC.tcl
+repair_design -slew_margin 10 -cap_margin 10
 reserve_voltage_slack
 repair_timing -setup -skip_pin_swap -max_passes 50
 release_voltage_slack
