@@ -10,10 +10,11 @@ analog-output block, and everything else enters from the south.
 Outline and pins
 ----------------
 
-The outline is four times as tall as wide and is fixed at RTL freeze. The
-plan's estimate for the core is about 832.5 um by 3,330 um, derived in the
-specification, section Floorplan. The figure from the first synthesis replaces
-it in the runs and in the specification's limits once the outline is frozen.
+The die is 840.96 um wide and 3,363.84 um tall (2,828,856 um2), four times as
+tall as wide, with a core of 820.80 by 3,337.74 um. The flow derives it from the
+synthesized area of the frozen netlist at 52% starting utilization, as the
+specification's Floorplan section shows. Both revisions have the same outline
+and pins.
 
 .. list-table::
    :header-rows: 1
@@ -95,37 +96,202 @@ Hand-off views
 
 The base revision ``srme`` goes to the tester line as frozen. The ECO revision
 ``srme_eco`` follows once the power-device model that it implements is
-approved, and both are delivered. The Makefile builds the same set of views for
-each revision from the routed database.
+approved, and both are delivered. ``make views`` builds the same set of views
+for a revision from its routed database and stream (``final.odb`` and
+``final.gds``) and checks them. It does not run the flow, so build the revision
+with ``make final`` first. On the database of run 026 it took 68 seconds with
+``-j4`` and 2.4 minutes one session at a time.
+
+.. code-block:: sh
+
+   # base revision, into build/srme/views/
+   make views -j4
+
+   # ECO revision, into build/srme_eco/views/
+   make views -j4 VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco
+
+The file names below are the base revision's, and the ECO revision's begin
+with ``srme_eco`` instead. Inside, every view keeps the routed database's cell
+name, so the GDS top cell, the LEF macro, the Liberty cell and the Verilog
+module agree.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - base ``srme``
-     - ECO ``srme_eco``
+     - files
+     - how it is made
    * - GDS
-     - not yet built
-     - not yet built
-   * - LEF abstract
-     - not yet built
-     - not yet built
-   * - Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
-     - not yet built
-     - not yet built
-   * - gate-level netlist (Verilog)
-     - not yet built
-     - not yet built
-   * - SPEF
-     - not yet built
-     - not yet built
-   * - SDC for ``func`` and ``shift``
-     - not yet built
-     - not yet built
+     - ``srme.gds``
+     - a copy of the stream that sign-off checks
+   * - netlist
+     - ``srme.v``, ``srme_pg.v``
+     - ``write_verilog`` from the routed database, without and with the
+       ``VDD`` and ``VSS`` pins
+   * - abstract
+     - ``srme.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing model
+     - ``srme_slow.lib`` (``slow_1p08V_125C``), ``srme_fast.lib``
+       (``fast_1p32V_m40C``)
+     - ``write_timing_model`` from the ``func`` constraints, in an OpenROAD
+       session of its own for each corner with only that corner and its SPEF
+       loaded
+   * - parasitics
+     - ``srme_slow.spef``, ``srme_typ.spef``, ``srme_fast.spef``
+     - one extraction with the kit's rules, its capacitance scaled by 1.12, 1.0
+       and 0.88 as sign-off does
+   * - constraints
+     - ``srme_func.sdc``, ``srme_shift.sdc``
+     - the mode's constraints read on the routed block with the slow and fast
+       parasitics, then written out by ``write_sdc`` with every value resolved
    * - register map
      - the interface specification, section Register map
-     - as the base, with ``Vd`` at 0x0008
+     - the ECO revision adds ``Vd`` at 0x0008
+
+Checks
+~~~~~~
+
+``make views`` fails when any of these checks fails. The results below are
+from the routed database of run 026.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked against
+     - result on run 026
+   * - netlist
+     - the database's ports, bit by bit, with their directions
+     - 257 port bits, and 259 with the supply pins, all match. Both files were
+       identical to the flow's own ``final.v`` and ``final_pg.v``.
+   * - abstract
+     - the database's ports (name, direction, use and every shape) and the die
+       size
+     - 259 pins and 852.96 by 3,411.84 um match. Obstructions cover Metal1 to
+       TopMetal1, and nothing is on TopMetal2.
+   * - GDS
+     - the abstract's macro name and size
+     - one top cell ``srme``, bounding box 852.96 by 3,411.84 um
+   * - constraints
+     - the source constraints, by reading each file alone in a fresh session
+     - for both modes the constraints as read write out identically, and the
+       worst slack of every path group at the slow and fast corners is the same
+   * - timing model
+     - the netlist's ports, and flat timing of the routed block (below)
+     - 257 pins match, and every port figure is within 20 ps
+   * - parasitics
+     - none of their own
+     - they are the parasitics that the constraint and timing model checks read
+
+The timing model check times each corner twice: the routed block flat with
+its SPEF, and the Liberty model in a top that only wires its ports through.
+Both sides read the ``func`` constraints with each port delay set to zero on
+the port's own clock, an ``sg13g2_buf_4`` driving every data input, 20 fF on
+every output, no driver on the clocks and no derates, since the model holds
+none. Every input's setup and hold and every output's latest and earliest
+clock-to-output delay are compared (492 figures a corner). The margin of
+20 ps (``VIEW_MARGIN_PS``) is less than half the hold uncertainty. The table
+gives the worst difference, model less flat, for each kind of figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock-to-output, latest
+     - clock-to-output, earliest
+   * - slow
+     - +14.8 ps (``in_vdc[5]``)
+     - -17.4 ps (``in_vdc[5]``)
+     - -0.8 ps
+     - -0.7 ps
+   * - fast
+     - +12.2 ps (``in_vdc[6]``)
+     - -12.4 ps (``in_vdc[6]``)
+     - -0.7 ps
+     - -0.6 ps
+
+The input differences come from the drive inputs' long wires. Your timer
+computes the driver's delay into the model's pin capacitance as one lumped
+load, which is slower than into the wire's resistance and capacitance, so the
+model asks for slightly more setup and less hold there. A fast model written
+with the slow and fast corners loaded together failed this check at all 308
+output figures (``scan_out[3]`` read 6.296 ns against 2.427 ns flat), which is
+why each corner has a session of its own.
+
+Using the timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+Propagate the clocks in your top-level timing, even before your own tree is
+built. With an ideal clock, OpenSTA subtracts the model's clock tree delay from
+its arcs, which moves every port figure by the block's insertion delay. The
+model gives that delay on each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - insertion delay, slow
+     - insertion delay, fast
+     - pin capacitance, slow
+   * - ``clk``
+     - 1.54 to 3.35 ns
+     - 0.63 to 1.38 ns
+     - 51 fF
+   * - ``host_clk``
+     - 0.79 to 1.10 ns
+     - 0.36 to 0.49 ns
+     - 171 fF
+
+The model's setup and hold values are single numbers that do not follow the
+input slew. They are written for the edge that an ``sg13g2_buf_4`` gives at
+each data input and for a sharp edge at each clock pin, and they leave out the
+driver's own delay, which your timer adds from your driver and the pin
+capacitance. The drive inputs have large pins (``in_vdc`` up to 104 fF,
+``in_angle`` up to 66 fF at the slow corner), so drive them with a buffer at
+least as strong as ``sg13g2_buf_4``.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The timing model covers the ``func`` mode only. ``scan_en`` and
+  ``test_mode`` have no arcs in it, so time scan shift flat with the netlist,
+  the SPEF and ``srme_shift.sdc``.
+- The timing model holds no internal paths, no power data and no derates. Your
+  derates scale its clock-to-output arcs as they scale flat timing (within
+  0.8 ps on run 026), but not its setup and hold values. With the ``func``
+  derates on both sides, flat timing needs up to 250 ps more setup and 233 ps
+  more hold at the slow corner than the model (97 and 91 ps at the fast
+  corner, both at ``scan_in[4]``). Sign off the paths between the chip and the
+  block flat, or add that margin.
+- The reset inputs carry their recovery check as a setup arc and no removal
+  check, because the ``func`` constraints take the hold relation off the raw
+  reset pins.
+- No model is written at the typical corner.
+- The abstract has no antenna data, so nets that cross the block's edge can
+  break the antenna rule in the chip's GDS while the chip's own antenna check
+  passes. Put an ``sg13g2_antennanp`` beside each of the block's inputs and
+  beside each gate that its outputs drive, on the chip side.
+- The abstract blocks Metal1 to TopMetal1 over the whole block up to
+  3,398.85 um, where its shapes end. The supply pins are the eleven
+  ``VDD`` and eleven ``VSS`` TopMetal1 straps, each 2.2 um wide, inside that
+  obstruction, so reach them only by TopVia2 from your TopMetal2 grid.
+- The netlists contain every placed instance, fill cells and antenna diodes
+  included, which have no logic function.
+- Each SPEF carries its corner's scale in the ``*C_UNIT`` header line (for
+  example ``*C_UNIT 1.12 PF``), with the same values in each file. A reader that
+  ignores a unit other than 1 sees the nominal capacitance. Resistance is
+  nominal at every corner.
+- The constraint files are written by the timer, so the reasons for each
+  exception stand only in the source constraints in ``constraints/``. Their
+  port budgets are resolved against one register near the mean clock arrival
+  at the slow and fast corners together. Sign-off picks that register at each
+  corner alone, so a budget can differ from sign-off's by the gap between the
+  two registers' arrivals.
+- ``make views`` checks the GDS only for its top cell and outline. DRC and LVS
+  on the same file are sign-off's.
 
 Running the tests
 -----------------

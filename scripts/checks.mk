@@ -32,3 +32,28 @@ scan-shift:
 
 xcheck:
 	BUILD=$(BUILD) python3 scripts/xcheck
+
+# The ECO revision's own checks. The voltage reserve is the ECO's to spend and its clock slots are taken, so
+# check_voltage_slack and check_clock_slots do not apply to it.
+ECO_BUILD ?= build/srme_eco
+ECO_OWN_CHECKS := eco-check-voltage-flops eco-clock-report eco-check-tm2 eco-scan-shift eco-xcheck
+
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+eco-check-voltage-flops:
+	python3 scripts/check_voltage_flops $(ECO_BUILD)/1_synth.v
+	python3 scripts/check_voltage_flops $(ECO_BUILD)/final.v
+
+eco-clock-report:
+	BUILD=$(ECO_BUILD) $(CHECK_OPENROAD) scripts/clock_report
+
+eco-check-tm2:
+	python3 scripts/check_tm2 $(ECO_BUILD)/final.gds
+
+eco-scan-shift:
+	BUILD=$(ECO_BUILD) python3 scripts/scan_shift_sim $(ECO_BUILD)/final.v
+
+eco-xcheck:
+	BUILD=$(ECO_BUILD) python3 scripts/xcheck $$(ls build/eco/src/rtl/*.sv | sort)

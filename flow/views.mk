@@ -1,0 +1,80 @@
+# Hand-off views of a routed revision
+
+VIEW_BUILD ?= build/srme
+VIEW_NAME ?= srme
+VIEWS := $(VIEW_BUILD)/views
+VIEW_WORK := $(VIEW_BUILD)/views_work
+VIEW_LOGS := $(VIEW_BUILD)/logs
+VIEW_MARGIN_PS ?= 20
+
+# Liberty corners: kit views and the name of each model's library
+VIEW_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+VIEW_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+VIEW_PVT_slow := slow_1p08V_125C
+VIEW_PVT_fast := fast_1p32V_m40C
+
+VIEW_LAYOUT := $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_pg.v $(VIEWS)/$(VIEW_NAME).lef \
+  $(foreach corner,slow typ fast,$(VIEWS)/$(VIEW_NAME)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
+VIEW_MODELS := $(foreach corner,slow fast,$(VIEWS)/$(VIEW_NAME)_$(corner).lib)
+VIEW_CHECKS := $(VIEW_WORK)/$(VIEW_NAME)_pins.txt $(VIEW_WORK)/$(VIEW_NAME)_gds.txt $(foreach mode,func shift,$(VIEW_WORK)/$(VIEW_NAME)_$(mode).readback) \
+  $(foreach corner,slow fast,$(VIEW_WORK)/$(VIEW_NAME)_ports_$(corner).txt)
+VIEW_ENV = BUILD=$(VIEW_BUILD) VIEW_NAME=$(VIEW_NAME) VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK)
+
+# Follow the routed database and stream by content. The views never name them as prerequisites, because make
+# would then run the flow's own rules for them, and on copied files without the flow's stamps those rebuild the
+# block from synthesis.
+VIEW_SOURCE := $(VIEW_WORK)/source.sha256
+
+.PHONY: views views_clean
+.SECONDARY: $(foreach corner,slow fast,$(VIEW_WORK)/$(VIEW_NAME)_flat_$(corner).ports)
+
+views: $(VIEWS)/$(VIEW_NAME).gds $(VIEW_LAYOUT) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_CHECKS)
+	@echo "views: $(VIEW_NAME) views in $(VIEWS) written and checked"
+
+$(VIEW_SOURCE): FORCE
+	@test -f $(VIEW_BUILD)/final.odb -a -f $(VIEW_BUILD)/final.gds || { echo "views: $(VIEW_BUILD)/final.odb or final.gds is missing"; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEW_WORK) $(VIEW_LOGS) $(VIEW_BUILD)/reports
+	@sha256sum $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: $(VIEW_BUILD) has a new database or stream"; fi
+
+$(VIEWS)/$(VIEW_NAME).gds: $(VIEW_SOURCE)
+	cp $(VIEW_BUILD)/final.gds $@.tmp && mv $@.tmp $@
+
+# Netlists, abstract and parasitics from one session
+$(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl
+	$(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/views_layout.log $(FLOW_DIR)/views.tcl || { rm -f $(VIEW_LAYOUT); exit 1; }
+
+# Each mode's constraints resolved on the routed tree, then read back alone in a session of their own
+$(VIEWS)/$(VIEW_NAME)_%.sdc: constraints/srme_%.sdc $(VIEW_SOURCE) $(VIEW_LAYOUT) $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/common.tcl
+	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$< VIEW_SDC_OUT=$@ $(OPENROAD) -log $(VIEW_LOGS)/views_sdc_$*.log $(FLOW_DIR)/views_sdc.tcl || { rm -f $@; exit 1; }
+
+$(VIEW_WORK)/$(VIEW_NAME)_%.readback: $(VIEWS)/$(VIEW_NAME)_%.sdc
+	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$< $(OPENROAD) -log $(VIEW_LOGS)/views_readback_$*.log $(FLOW_DIR)/views_sdc.tcl
+	@touch $@
+
+# One session per corner, with only that corner loaded
+$(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEW_SOURCE) $(VIEWS)/$(VIEW_NAME)_func.sdc $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports $(VIEW_LAYOUT) $(FLOW_DIR)/views_model.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_PVT=$(VIEW_PVT_$*) VIEW_LIBS="$(VIEW_LIBS_$*)" $(OPENROAD) -log $(VIEW_LOGS)/views_model_$*.log $(FLOW_DIR)/views_model.tcl
+
+# Port timing flat and through the model, compared within the margin
+$(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports: $(VIEW_SOURCE) $(VIEWS)/$(VIEW_NAME)_func.sdc $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SIDE=flat VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) \
+	  $(OPENROAD) -log $(VIEW_LOGS)/views_ports_flat_$*.log $(FLOW_DIR)/views_ports.tcl
+
+$(VIEW_WORK)/$(VIEW_NAME)_ports_%.txt: $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports $(VIEWS)/$(VIEW_NAME)_%.lib $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SIDE=model VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) \
+	  $(OPENROAD) -log $(VIEW_LOGS)/views_ports_model_$*.log $(FLOW_DIR)/views_ports.tcl
+
+# Abstract and netlists against the database
+$(VIEW_WORK)/$(VIEW_NAME)_pins.txt: $(VIEW_SOURCE) $(VIEW_LAYOUT) $(FLOW_DIR)/views_pins.tcl
+	$(VIEW_ENV) $(OPENROAD) -log $@.log $(FLOW_DIR)/views_pins.tcl
+	@mv $@.log $@
+
+# Stream top cell and outline against the abstract
+$(VIEW_WORK)/$(VIEW_NAME)_gds.txt: $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(FLOW_DIR)/views_gds.py
+	klayout -b -r $(FLOW_DIR)/views_gds.py -rd gds_file=$(VIEWS)/$(VIEW_NAME).gds -rd lef_file=$(VIEWS)/$(VIEW_NAME).lef > $@.log 2>&1; \
+	  status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
+
+views_clean:
+	rm -rf $(VIEWS) $(VIEW_WORK)

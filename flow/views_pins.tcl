@@ -1,0 +1,112 @@
+# Abstract and netlist ports against the routed database
+set name $::env(VIEW_NAME)
+set views $::env(VIEWS)
+read_db $::env(BUILD)/final.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set problems {}
+
+# Collect the database's ports with their shapes in um from the outline's origin
+set ports {}
+foreach bterm [$block getBTerms] {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] \
+        [expr {([$box xMin] - [$die xMin]) / double($dbu)}] [expr {([$box yMin] - [$die yMin]) / double($dbu)}] \
+        [expr {([$box xMax] - [$die xMin]) / double($dbu)}] [expr {([$box yMax] - [$die yMin]) / double($dbu)}]]
+    }
+  }
+  dict set ports [$bterm getName] [list [$bterm getIoType] [$bterm getSigType] [lsort $shapes]]
+}
+
+# Read the abstract as a library cell
+read_lef $views/$name.lef
+set master [[ord::get_db] findMaster [$block getName]]
+if {$master eq "NULL"} {
+  error "views: $views/$name.lef has no macro [$block getName]"
+}
+
+# Compare the outline
+set die_size [format "%.3f x %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+set macro_size [format "%.3f x %.3f" [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+if {$die_size ne $macro_size} { lappend problems "abstract size $macro_size, die $die_size um" }
+puts "views: abstract size $macro_size um, die $die_size um"
+
+# Compare every pin's direction, use and shapes
+set pins {}
+foreach mterm [$master getMTerms] {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set pin [$mterm getName]
+  lappend pins $pin
+  if {![dict exists $ports $pin]} {
+    lappend problems "abstract pin $pin is not a port of the database"
+    continue
+  }
+  lassign [dict get $ports $pin] io_type sig_type expected
+  if {[$mterm getIoType] ne $io_type || [$mterm getSigType] ne $sig_type} {
+    lappend problems "abstract pin $pin is [$mterm getIoType] [$mterm getSigType], the database port $io_type $sig_type"
+  }
+  if {[lsort $shapes] ne $expected} {
+    lappend problems "abstract pin $pin has shapes {[lsort $shapes]}, the database port {$expected}"
+  }
+}
+foreach port [dict keys $ports] {
+  if {$port ni $pins} { lappend problems "database port $port is missing from the abstract" }
+}
+puts "views: abstract has [llength $pins] pins, the database [dict size $ports] ports"
+
+# Keep TopMetal2 free for the chip's grid
+set layers {}
+foreach box [$master getObstructions] { lappend layers [[$box getTechLayer] getName] }
+set layers [lsort -unique $layers]
+puts "views: abstract obstructions on [join $layers {, }]"
+if {"TopMetal2" in $layers} { lappend problems "abstract blocks TopMetal2" }
+dict for {port entry} $ports {
+  if {[string match "TopMetal2 *" [lindex $entry 2]]} { lappend problems "port $port has a shape on TopMetal2" }
+}
+
+# Compare each netlist's ports, bit by bit, with the database's
+foreach {netlist supplies} [list $views/$name.v 0 $views/${name}_pg.v 1] {
+  set handle [open $netlist]
+  set bits {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*wire\s} $line]} break
+    if {![regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction range msb lsb port]} continue
+    set io_type [string toupper $direction]
+    if {$range eq ""} {
+      dict set bits $port $io_type
+    } else {
+      for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} { dict set bits "$port\[$bit\]" $io_type }
+    }
+  }
+  close $handle
+  set expected 0
+  dict for {port entry} $ports {
+    lassign $entry io_type sig_type
+    if {!$supplies && $sig_type in {POWER GROUND}} continue
+    incr expected
+    if {![dict exists $bits $port]} {
+      lappend problems "$netlist lacks port $port"
+    } elseif {[dict get $bits $port] ne $io_type} {
+      lappend problems "$netlist has $port as [dict get $bits $port], the database as $io_type"
+    }
+  }
+  foreach bit [dict keys $bits] {
+    if {![dict exists $ports $bit]} { lappend problems "$netlist port $bit is not a port of the database" }
+  }
+  puts "views: $netlist has [dict size $bits] port bits, the database $expected"
+}
+
+foreach problem $problems { puts "views: FAIL $problem" }
+if {[llength $problems]} {
+  error "views: abstract or netlists differ from the database at [llength $problems] points"
+}
+puts "views: abstract and netlists match the database's ports and outline"
