@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Every finding
 below is a failing case that the review could show, with the fix now in the
 specification and the test or run that covers it. R1 to R12 come from that
-review, R13 to R15 from a second reading of the plan, and R16 to R19 from a
-review of the restructured voltage path against the ECO revision. Later work that
-changes the architecture is reviewed in the same way and adds rows here.
+review, R13 to R15 from a second reading of the plan, R16 to R19 from a
+review of the restructured voltage path against the ECO revision, and R20 to
+R30 from an independent review of the ECO plan. Later work that changes the
+architecture is reviewed in the same way and adds rows here.
 
 .. list-table::
    :header-rows: 1
@@ -138,21 +139,119 @@ changes the architecture is reviewed in the same way and adds rows here.
        it on the way into the loop multiplier passes every base test and shows
        only in the ECO revision (for example ``v`` = -69,630 read as +61,442).
      - high
-     - Open. The ECO revision's bench case with ``Vdc`` = 65535, ``Vd`` = 4095
-       and ``KV`` = 65535 covers it, run on the ECO copy before its sign-off.
-     - ECO revision bench case (not built yet)
+     - 18 bits on every stage from the lane's OR to the loop multiplier. The
+       ECO case ``eco_limits`` holds ``v`` = -69,630 on every phase and checks
+       in the generator that each such step differs from ``v`` with bit 17
+       dropped.
+     - model self-test, case ``eco_limits`` in the ECO revision's bench run
+       ``eco``
    * - R18
      - ``Vd`` accesses are not specified: 0x0008 takes the one-cycle path of
        an unmapped address, but ``Vd`` sits in lane B, two bus stages away, and
        its outcome while running is open.
      - medium
-     - Open for the ECO revision. There 0x0008 takes the lane path (9 cycles),
-       and while running has no effect, reads 0 and sets the access error.
-     - ECO revision regmap run (not built yet)
+     - In the ECO revision 0x0008 takes the lane path (9 cycles) to lane B
+       with register select 6. While the engine runs it has no effect, reads 0
+       and sets the access error.
+     - ECO revision runs ``regmap`` (refused read and write, acknowledge
+       timed as a lane access) and ``eco`` (case ``eco_drive``)
    * - R19
      - The reset table and the start order leave out ``Vd``, so software
        could run with ``Vd`` = 0 after a model reset.
      - low
-     - Open for the ECO revision. The model reset clears ``Vd``, and the start
-       order reloads it with the coefficients.
-     - ECO revision ``reset_model`` and ``start_order`` runs (not built yet)
+     - The model reset clears ``Vd``, and the start order reloads it with the
+       coefficients after the clear of model reset seen.
+     - ECO revision runs ``reset_model`` and ``start_order``
+   * - R20
+     - The 18-bit subtract ``(-Vdc) - Vd`` in s0 does not fit the 4.5 ns
+       reserve: scaled to the measured 3.2 ns negation it takes 4.3 to 4.9 ns,
+       plus the choice and the drive.
+     - high
+     - The subtraction moves ahead of the snapshot, which stores the low 17
+       bits of ``-(Vdc + Vd)`` in its 17 flops. s0 adds only an OR for bit 17,
+       an xor for bit 0 and one choice input. ``-Vd`` is an ordinary path from
+       the ``Vd`` flops, with no exception.
+     - ECO revision bench runs, the ECO script's slack report of the
+       holding-to-snapshot path, the ECO revision's sign-off timing
+   * - R21
+     - The reserve was budgeted on ``voltage`` alone in the specification,
+       while the ECO lands in front of the conducting voltage and on the
+       snapshot path, and the s0 row still named a negation there.
+     - medium
+     - The timing budgets give the reserve on both voltage registers and the
+       snapshot path on its own row. The ECO plan budgets the new placement of
+       the addition, and the ECO script reports the base slack of the snapshot
+       path.
+     - ``scripts/check_voltage_slack`` on both registers, the ECO script's
+       report
+   * - R22
+     - Paths from the ``Vd`` flops at the lane-B leaves run through the
+       subtractor with more wire than the snapshot's, with no margin left in
+       s0.
+     - medium
+     - Settled by R20. ``Vd`` feeds the snapshot path, which has about half a
+       cycle to spare, and the ``-Vd`` path, which does not use the reserve.
+     - the ECO revision's sign-off timing
+   * - R23
+     - The cell estimate left out fanout buffers (model reset, ``scan_en``
+       and the write strobe to 12 loads, the choice select of each lane, the
+       ``-Vd`` sign bit to 18 loads), undercounted the adder and quoted 193
+       and 183 cells for the same logic.
+     - medium
+     - Recounted from a synthesis of each changed module with the flow's
+       mapping: 203 cells of logic, about 297 in all. Cells added, moved and
+       resized count against the 300, and the ECO script must keep unchanged
+       cells of each cone.
+     - the ECO script's count, the ``[frozen]`` figures of the ECO sign-off
+   * - R24
+     - ``scripts/check_voltage_flops`` counts only ``voltage``, so a merged
+       conducting-voltage bit 17 would pass.
+     - medium
+     - The script also requires 18 distinct conducting-voltage flops per lane,
+       and allows a shared D net only for bits 16 and 17, which are equal in
+       the base.
+     - ``scripts/check_voltage_flops``, seen to fail on a netlist without a
+       conducting-voltage flop and on one with two bits on one D net
+   * - R25
+     - The ECO cases held no ``v`` < -65,536 on phases B and C, and no both-off
+       step at ``Vdc`` = 0, where only the lowest bits set bit 17.
+     - medium
+     - ``eco_limits`` requires ``v`` = -69,630 on each phase, and adds both
+       gates off at ``Vdc`` = 0 with ``Vd`` = 1 and 4,095 and ``i`` > 0 on each
+       phase.
+     - case ``eco_limits`` in the bench run ``eco``
+   * - R26
+     - The interface did not say what happens to an access refused while
+       running and repeated after a model reset.
+     - medium
+     - It is performed while halted. A write stores its data, a read returns
+       the value after the reset, and the access error stays clear.
+     - ECO revision run ``reset_model`` (``Vd`` write, ``M_B1`` write and bank
+       read at eight reset offsets)
+   * - R27
+     - Nothing showed that only 0x0008 reaches ``Vd``. A short decode would
+       alias 0x0009 to 0x000F or the free phase offsets onto it.
+     - medium
+     - The access unit compares all 16 address bits with 0x0008. The interface
+       lists the neighbours as unmapped.
+     - ECO revision run ``regmap`` (the neighbours while running and while
+       halted, with ``Vd`` unchanged)
+   * - R28
+     - The plan did not say how the ECO netlist is made, what equivalence
+       compares, how the views are built or what ``[frozen]`` holds.
+     - medium
+     - The ECO plan names the synthesis of the patched RTL, the cone copy,
+       both equivalence comparisons, ``make views`` and the ``[frozen]``
+       contents.
+     - the ECO revision's sign-off (equiv, rtl, frozen)
+   * - R29
+     - The plan claimed that the insertion delay does not change, yet three
+       leaves gain four clock pins each.
+     - low
+     - Their delay and slew are timed again on the ECO layout.
+     - the ECO revision's sign-off (clocks, slack)
+   * - R30
+     - The ``Vd`` read-back check ignored bits 31:12 instead of reading them.
+     - low
+     - A write of 0xFFFF_FFFF must read back as exactly 0x0000_0FFF.
+     - case ``eco_limits`` and the ECO revision's ``regmap`` run

@@ -10,4 +10,5 @@ machine in the drive tester chip, built in IHP SG13G2 at 115 MHz.
    specification
    interface
    integration
+   eco
    design_review

@@ -255,14 +255,40 @@ acknowledge.
 Inside the block the request is captured in ``host_clk`` flops, crosses to
 ``clk`` as a level through a two-flop synchronizer, and is performed by the
 access unit. A done level returns through another two-flop synchronizer and
-raises ``host_ack``. The time from ``host_req`` to ``host_ack`` is therefore not
-fixed. A read, or a write to a writable register, of a phase register or a
-bank while the engine is halted takes 9 ``clk`` cycles inside the block where
-every other access takes one, so its acknowledge comes 8 ``clk`` cycles (about
-70 ns) later. A refused access and an ignored write to ``CURRENT_k`` take one
-cycle. A run = 0 write also waits for the end of the step in progress. The
-handshake is the same for every access. The port performs one transfer at a
-time, so two accesses never meet inside the block.
+raises ``host_ack``. A read, or a write to a writable register, of a phase
+register or a bank while the engine is halted takes 9 ``clk`` cycles inside
+the block, because it travels the lane bus. Every other access takes one,
+including a refused access and an ignored write to ``CURRENT_k``. A run = 0
+write also waits for the end of the step in progress. The handshake is the
+same for every access. The port performs one transfer at a time, so two
+accesses never meet inside the block.
+
+With ``clk`` at 8.695 ns and ``host_clk`` at 20 ns, ``host_ack`` rises the
+number of ``host_clk`` cycles in the table below after the transfer starts. A
+transfer starts at the first rising edge of ``host_clk`` at which ``host_req``
+is high, but never before the third or fourth edge after the edge at which the
+previous ``host_ack`` rose (which one depends on the phase between the
+clocks). A host that raises the next request as soon as ``host_ack`` falls can
+therefore wait up to two cycles more. After either reset the table holds for a
+request that is first seen at the fifth edge after the reset ends or later. A
+transfer that a reset meets takes longer, as described under Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - access
+     - ``host_clk`` cycles from start to ``host_ack``
+   * - read of a phase register or a bank word while the engine is halted
+     - 7 or 8
+   * - write of ``KV_k``, ``KR_k``, ``M_k1``, ``M_k2``, ``FLUX_k`` or a bank
+       word while the engine is halted
+     - 7 or 8
+   * - write of run = 0 while the engine runs
+     - 4 to 8
+   * - every other access, including every access refused while the engine
+       runs and every write to ``CURRENT_k``
+     - 4
 
 Register map
 ~~~~~~~~~~~~
@@ -317,6 +343,13 @@ sign-extended.
      - 0
      - count of completed steps, wraps
      - readable, increments at the end of every s7
+   * - 0x0008
+     - ``Vd``, ECO revision (srme_eco) only
+     - 11:0
+     - RW
+     - 0
+     - unsigned, reads zero-extended
+     - no effect, reads 0, sets access error
    * - 0x0010 + 8k
      - ``KV_k``
      - 15:0
@@ -389,11 +422,12 @@ The word layout and the row each word holds are given in the specification,
 section Bank addressing and word layout. The SRAMs keep their contents through
 both resets, and their contents after power-up are undefined.
 
-Every address that the table does not list is unmapped, 0x0008 included. An
-unmapped address reads 0, ignores writes and never sets the access error,
-while the engine runs and while it is halted. A write to a read-only register
-or bit is ignored and sets no error, except that every access to a phase
-register or a bank while the engine runs is refused as the table shows.
+Every address that the table does not list is unmapped, and so is 0x0008 in
+the base revision. An unmapped address reads 0, ignores writes and never sets
+the access error, while the engine runs and while it is halted. A write to a
+read-only register or bit is ignored and sets no error, except that every
+access to a phase register or a bank while the engine runs is refused as the
+table shows, and so is every access to ``Vd`` in the ECO revision.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -432,7 +466,8 @@ A write to ``FLUX_k`` sets ``psi`` of phase k, and ``psi_c`` follows from the
 next edge as sat24(``psi`` - ``couple``), so the next step starts from the new
 flux. A write to ``M_k1`` or ``M_k2`` first applies to the coupling products of
 the next step, which form the ``couple`` of the step after it. ``CURRENT_k``
-reads the current of the last step (0 after a model reset).
+reads the current of the last step (0 after a model reset). In the ECO
+revision a write to ``Vd`` first applies to the first step after the next run.
 
 Resets
 ------
@@ -458,8 +493,8 @@ transfer while the logic behind it is in reset.
      - step pipeline, ``psi``, ``psi_c``, ``couple``, currents, torques,
        ``KV``, ``KR``, ``M``, control (run = 0), status (halted = 1, access
        error = 0, model reset seen = 1), step count, holding register and
-       snapshot, outputs (0, ``out_valid`` low), and the model side of the
-       register port
+       snapshot, outputs (0, ``out_valid`` low), the model side of the
+       register port, and ``Vd`` in the ECO revision (srme_eco)
      - the host side of the register port (``host_ack`` low, no request
        pending)
    * - keeps
@@ -532,7 +567,8 @@ Where requests meet
    * - host access and a model step on one SRAM
      - Cannot happen. Bank accesses while the engine runs are refused, and the
        wrapper gives the macro to the port only while the engine is halted.
-   * - host write of a phase register during a step
+   * - host write of a phase register during a step, or of ``Vd`` in the ECO
+       revision
      - Cannot happen. The write is refused and sets the access error.
    * - run = 0 write during a step
      - The step finishes through s7 with its beat, then the engine halts and
@@ -581,7 +617,7 @@ every register except the W1C bits, and of those only model reset seen matters.
    * - write of status clearing model reset seen
      - Clears the bit that the reset has just set, which hides the reset. The
        start order below makes this harmless.
-   * - write of ``KV``, ``KR``, ``M`` or ``FLUX``
+   * - write of ``KV``, ``KR``, ``M``, ``FLUX``, or ``Vd`` in the ECO revision
      - Stores the same value again. Every other coefficient holds its reset
        value.
    * - write of a bank word
@@ -589,6 +625,12 @@ every register except the W1C bits, and of those only model reset seen matters.
        reset.
    * - any read
      - Returns the value after the reset.
+   * - an access refused while running (a phase register, a bank, or ``Vd``
+       in the ECO revision)
+     - Performed while halted, because the reset has halted the engine. A
+       write stores its data, a read returns the value after the reset, and
+       the access error stays clear. If the reset follows the acknowledge, the
+       access stays refused and the reset clears the error.
 
 Software start order
 --------------------
@@ -597,7 +639,8 @@ Start the engine in this order:
 
 #. Write status with bit 2 set (0x0000_0004) to clear model reset seen. You may
    set bit 1 too to clear the access error.
-#. Load the grids, the coefficients and the flux of every phase.
+#. Load the grids, the coefficients and the flux of every phase, and in the ECO
+   revision (srme_eco) also ``Vd``.
 #. Write control with run = 1.
 #. Read status. Halted = 0 means the engine runs. Halted = 1 with model reset
    seen set means a model reset struck during the sequence, so start again from
@@ -609,15 +652,58 @@ runs with cleared coefficients. A reset that cuts the clear itself makes the
 clear repeat after the reset, but every load then comes after the reset, so
 nothing that you load is lost. The SRAMs keep their contents through a model
 reset, so after a model reset alone you need to reload only the coefficients
-and the flux.
+and the flux, and ``Vd`` in the ECO revision.
 
 To change grids or coefficients, write run = 0, wait for its acknowledge, make
 the writes and write run = 1 again.
 
-ECO revision
-------------
+ECO revision (srme_eco)
+-----------------------
 
-In the ECO revision address 0x0008 holds ``Vd``, a 12-bit unsigned register in
-bits 11:0 that resets to 0 and is written while the engine is halted. The rest
-of this interface is unchanged. The voltage selection that uses ``Vd`` is
-given in the specification, section ECO revision.
+The ECO revision has the same ports, handshake and register map as the base
+revision, except at address 0x0008. The voltage selection that uses ``Vd`` is
+given in the specification, section ECO revision (srme_eco).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 0x0008
+     - base ``srme``
+     - ECO ``srme_eco``
+   * - contents
+     - unmapped
+     - ``Vd`` in bits 11:0, unsigned, bits 31:12 read 0 and are ignored on a
+       write (a write of 0xFFFF_FFFF reads back as 0x0000_0FFF)
+   * - reset value
+     - reads 0
+     - 0, cleared by the model reset and kept by the host reset
+   * - read while halted
+     - 0
+     - ``Vd``
+   * - write while halted
+     - ignored
+     - stores bits 11:0
+   * - any access while running
+     - read 0 or write ignored, no access error
+     - no effect, reads 0, sets the access error
+   * - time inside the block
+     - one cycle, as every unmapped address
+     - as a phase-register access (see Handshake)
+
+``Vd`` lives in lane B, so an access to it travels the register-port bus to
+lane B and back like a phase register of lane B. While the engine runs the
+access unit refuses it before it enters the bus. ``Vd`` therefore changes only
+while the engine is halted, and every step of a run uses the ``Vd`` that was
+present when the run = 1 write was performed. The first step to use a new
+``Vd`` is the first step after the next accepted run = 1 write. Because the
+port performs one transfer at a time, that write is performed only after the
+``Vd`` write has been acknowledged.
+
+Only 0x0008 reaches ``Vd``. The addresses 0x0009 to 0x000F and offsets 6 and 7
+of each phase window (0x0016, 0x0017, 0x001E, 0x001F, 0x0026 and 0x0027) stay
+unmapped in the ECO revision, as in the base.
+
+The model reset clears ``Vd`` together with the coefficients, as the reset
+table shows. The start order loads it with the coefficients and the flux, so
+the engine never runs with a ``Vd`` cleared by a reset that you did not see.

@@ -255,6 +255,8 @@ module srme_tb;
 
   // Expect the model's reset state once rst_n falls
   always @(negedge rst_n) begin
+    model_reset();
+    if (host_req === 1'b1) transfer_hit = 1'b1;
     reset_grace = 2;
     held = '0;
     beat_mode = BeatsNone;
@@ -296,6 +298,264 @@ module srme_tb;
     host_cut = 1'b1;
   end
 
+  // Register model
+
+  // The model predicts every read at its acknowledge. A value that a reset or a cut write leaves open
+  // is marked unknown and taken from the next read of it.
+  logic [31:0] model_phase [3][6];
+  bit model_phase_known [3][6];
+  logic [31:0] model_bank [logic [15:0]];
+  bit model_running;
+  bit model_running_known = 1'b0;
+  bit model_error;
+  bit model_error_known = 1'b0;
+  bit model_reset_seen;
+  bit model_reset_seen_known = 1'b0;
+  bit transfer_hit = 1'b0;
+  longint request_beats;
+  int reads_checked = 0;
+  int reads_learned = 0;
+  int reads_skipped = 0;
+
+  function automatic bit is_phase_register(logic [15:0] address);
+    return address >= 16'h0010 && address <= 16'h0025 && address[2:0] <= 3'd5;
+  endfunction
+
+  function automatic bit is_bank_word(logic [15:0] address);
+    return address >= 16'h2000 && address <= 16'h37FF;
+  endfunction
+
+  function automatic bit is_current(logic [15:0] address);
+    return is_phase_register(address) && address[2:0] == 3'd5;
+  endfunction
+
+  function automatic void model_reset();
+    model_running = 1'b0;
+    model_running_known = 1'b1;
+    model_error = 1'b0;
+    model_error_known = 1'b1;
+    model_reset_seen = 1'b1;
+    model_reset_seen_known = 1'b1;
+    for (int phase = 0; phase < 3; phase++)
+      for (int index = 0; index < 6; index++) begin
+        model_phase[phase][index] = '0;
+        model_phase_known[phase][index] = 1'b1;
+      end
+  endfunction
+
+  // Forget whatever a write that may or may not have taken effect could have changed
+  function automatic void model_forget(bit write, logic [15:0] address);
+    if (is_phase_register(address) || is_bank_word(address)) begin
+      if (!model_running_known || model_running) model_error_known = 1'b0;
+      if (!write) return;
+      if (is_bank_word(address)) model_bank.delete(address);
+      else model_phase_known[phase_offset(address) / 8][phase_offset(address) % 8] = 1'b0;
+    end else if (write && address == AddrControl) begin
+      model_error_known = 1'b0;
+      model_running_known = 1'b0;
+      model_forget_flux();
+    end else if (write && address == AddrStatus) begin
+      model_error_known = 1'b0;
+      model_reset_seen_known = 1'b0;
+    end
+  endfunction
+
+  // Flux and current change on every step
+  function automatic void model_forget_flux();
+    for (int phase = 0; phase < 3; phase++) begin
+      model_phase_known[phase][4] = 1'b0;
+      model_phase_known[phase][5] = 1'b0;
+    end
+  endfunction
+
+  // Compare a read with the model, or learn the value where the model has none
+  function automatic void model_compare(logic [15:0] address, logic [31:0] data, bit known,
+                                        logic [31:0] value, string what);
+    if (!known) begin
+      reads_learned++;
+    end else begin
+      reads_checked++;
+      if (data !== value)
+        fail($sformatf("port model: read of 0x%04h (%s) gave 0x%08h, expected 0x%08h", address, what, data,
+                       value));
+    end
+  endfunction
+
+  // Apply an acknowledged transfer to the model
+  function automatic void model_acknowledge(bit write, logic [15:0] address, logic [31:0] data,
+                                            logic [31:0] rdata);
+    int phase;
+    int index;
+    if (transfer_hit) begin
+      if (!write) reads_skipped++;
+      model_forget(write, address);
+      return;
+    end
+
+    // Control
+    if (address == AddrControl) begin
+      if (!write) begin
+        model_compare(address, rdata, model_running_known, {31'd0, model_running}, "control");
+        model_running = rdata[0];
+        model_running_known = 1'b1;
+      end else if (!data[0]) begin
+        model_running = 1'b0;
+        model_running_known = 1'b1;
+      end else if (!model_running_known || (!model_running && !model_reset_seen_known)) begin
+        model_forget(write, address);
+      end else if (!model_running && model_reset_seen) begin
+        model_error = 1'b1;
+      end else if (!model_running) begin
+        model_running = 1'b1;
+        model_forget_flux();
+      end
+
+    // Status
+    end else if (address == AddrStatus) begin
+      if (!write) begin
+        model_compare(address, rdata & 32'h1, model_running_known, {31'd0, !model_running}, "halted");
+        model_compare(address, rdata & 32'h2, model_error_known, {30'd0, model_error, 1'b0}, "access error");
+        model_compare(address, rdata & 32'h4, model_reset_seen_known, {29'd0, model_reset_seen, 2'd0},
+                      "model reset seen");
+        model_compare(address, rdata & ~32'h7, 1'b1, 32'h0, "status upper bits");
+        model_running = !rdata[0];
+        model_error = rdata[1];
+        model_reset_seen = rdata[2];
+        model_running_known = 1'b1;
+        model_error_known = 1'b1;
+        model_reset_seen_known = 1'b1;
+      end else begin
+        if (data[1]) begin
+          model_error = 1'b0;
+          model_error_known = 1'b1;
+        end
+        if (data[2]) begin
+          model_reset_seen = 1'b0;
+          model_reset_seen_known = 1'b1;
+        end
+      end
+
+    // Step count, exact while halted and between the request and the acknowledge while running
+    end else if (address == AddrStepCount) begin
+      if (!write) begin
+        if (longint'(rdata) < request_beats || longint'(rdata) > beats_since_reset + 1)
+          fail($sformatf("port model: step count %0d read while %0d to %0d beats were seen", rdata,
+                         request_beats, beats_since_reset));
+        model_compare(address, rdata, model_running_known && !model_running, 32'(beats_since_reset),
+                      "step count while halted");
+      end
+
+    // Phase registers and banks, refused while running
+    end else if (is_phase_register(address) || is_bank_word(address)) begin
+      if (!model_running_known) begin
+        if (!write) reads_skipped++;
+        model_forget(write, address);
+      end else if (model_running) begin
+        if (!write) model_compare(address, rdata, 1'b1, 32'h0, "refused read");
+        model_error = 1'b1;
+      end else if (is_bank_word(address)) begin
+        if (write) begin
+          model_bank[address] = data;
+        end else begin
+          model_compare(address, rdata, model_bank.exists(address), model_bank.exists(address) ?
+                        model_bank[address] : 32'h0, "bank word");
+          model_bank[address] = rdata;
+        end
+      end else begin
+        phase = phase_offset(address) / 8;
+        index = phase_offset(address) % 8;
+        if (write && index < 5) begin
+          model_phase[phase][index] = phase_readback(index, data);
+          model_phase_known[phase][index] = 1'b1;
+        end else if (!write) begin
+          model_compare(address, rdata, model_phase_known[phase][index], model_phase[phase][index],
+                        phase_name(phase, index));
+          model_phase[phase][index] = rdata;
+          model_phase_known[phase][index] = 1'b1;
+        end
+      end
+
+    // Reserved and unmapped
+    end else if (!write) begin
+      model_compare(address, rdata, 1'b1, 32'h0, "unmapped");
+    end
+  endfunction
+
+  // Acknowledge latency
+
+  // Counts are host_clk edges. A transfer starts at the first edge with host_req high, but not before
+  // the third or fourth edge after the previous host_ack rose. A transfer that a reset meets, or whose
+  // request comes before the fifth edge after a reset, is left untimed.
+  int host_edges = 0;
+  int quiet_edges = 0;
+  int request_edge = -1;
+  int request_quiet;
+  int last_ack_edge = -1;
+  bit latency_open;
+  int acks_timed = 0;
+  int acks_untimed = 0;
+  logic latency_ack_prev = 1'b0;
+
+  // Cycles from the start of a transfer to its acknowledge
+  function automatic void latency_range(bit write, logic [15:0] address, logic [31:0] data,
+                                        output int shortest, output int longest);
+    shortest = 4;
+    longest = 4;
+    if ((is_phase_register(address) || is_bank_word(address)) && !(write && is_current(address))) begin
+      if (!model_running_known) longest = 8;
+      else if (!model_running) {shortest, longest} = {32'd7, 32'd8};
+    end else if (address == AddrControl && write && !data[0]) begin
+      if (!model_running_known || model_running) longest = 8;
+    end
+  endfunction
+
+  always @(posedge host_clk) begin
+    bit reset_low;
+    bit request_high;
+    int earliest;
+    int latest;
+    int shortest;
+    int longest;
+    reset_low = !rst_n || !host_rst_n;
+    request_high = host_req === 1'b1;
+    host_edges++;
+    if (reset_low) begin
+      quiet_edges = 0;
+      last_ack_edge = -1;
+      latency_open = 1'b0;
+    end else begin
+      quiet_edges++;
+    end
+    if (!request_high) request_edge = -1;
+    else if (request_edge < 0) begin
+      request_edge = host_edges;
+      request_quiet = quiet_edges;
+      latency_open = !reset_low;
+    end
+
+    #1.0;
+    if (host_ack === 1'b1 && latency_ack_prev !== 1'b1 && request_edge >= 0 && monitor_on && !failed) begin
+      if (latency_open && (last_ack_edge >= 0 || request_quiet >= 5)) begin
+        latency_range(host_write, host_addr, host_wdata, shortest, longest);
+        earliest = request_edge;
+        latest = request_edge;
+        if (last_ack_edge >= 0) begin
+          earliest = last_ack_edge + 3 > earliest ? last_ack_edge + 3 : earliest;
+          latest = last_ack_edge + 4 > latest ? last_ack_edge + 4 : latest;
+        end
+        acks_timed++;
+        if (host_edges < earliest + shortest || host_edges > latest + longest)
+          fail($sformatf("host_ack for %s of 0x%04h rose %0d host cycles after the request, expected %0d to %0d",
+                         access_name(host_write), host_addr, host_edges - request_edge,
+                         earliest + shortest - request_edge, latest + longest - request_edge));
+      end else begin
+        acks_untimed++;
+      end
+      last_ack_edge = reset_low ? -1 : host_edges;
+    end
+    latency_ack_prev = host_ack;
+  end
+
   // Perform one four-phase transfer, which a host reset can cut short
   task automatic host_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                output logic [31:0] rdata, output bit acked);
@@ -305,6 +565,8 @@ module srme_tb;
     host_write = write;
     host_addr = address;
     host_wdata = write ? data : $urandom;
+    transfer_hit = 1'b0;
+    request_beats = beats_since_reset;
     host_req = 1'b1;
     request_ns = $realtime;
     transfer_count++;
@@ -316,6 +578,7 @@ module srme_tb;
     forever begin
       @(negedge host_clk);
       if (host_cut) begin
+        model_forget(write, address);
         host_req = 1'b0;
         host_edge_ns = $realtime;
         return;
@@ -329,6 +592,7 @@ module srme_tb;
     ack_seen_ns = $realtime;
     rdata = host_rdata;
     acked = 1'b1;
+    model_acknowledge(write, address, data, rdata);
     host_req = 1'b0;
 
     // Wait for the acknowledge to fall
@@ -438,6 +702,7 @@ module srme_tb;
     host_rst_n = 1'b0;
     host_req = 1'b0;
     in_valid = 1'b0;
+    model_reset();
     repeat (8) @(posedge host_clk);
     #1.7;
     rst_n = 1'b1;
@@ -1450,6 +1715,10 @@ module srme_tb;
 
     // Let late beats or handshake faults show
     repeat (20) @(posedge host_clk);
+    $display("srme_tb: port model checked %0d reads, learned %0d, skipped %0d after resets", reads_checked,
+             reads_learned, reads_skipped);
+    $display("srme_tb: %0d acknowledges timed, %0d left untimed after resets", acks_timed, acks_untimed);
+    if (reads_checked == 0 || acks_timed == 0) fail("no read checked or no acknowledge timed");
     if (!failed) begin
       $display("srme_tb: run %s done after %0d transfers and %0.1f us", test_name, transfer_count,
                ($realtime - started_ns) / 1000.0);
