@@ -6,6 +6,9 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tb/bench.mk
 include scripts/checks.mk
+include flow/views.mk
+include eco/eco.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/srme.toml
 SIGNOFF_OUT := build/signoff
@@ -34,12 +37,25 @@ early: $(BUILD)/6_place.odb
 # What continuous integration runs on every landing
 ci: test place check_floorplan early
 
-# Whole sign-off: rebuild to GDS, run every check of the command, then the project's own checks
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# Whole sign-off of both revisions: rebuild the base to GDS, write its views, apply the ECO to the base's
+# database, write the ECO's views, run every check of the command on each, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff release
 signoff: final
 	@status=0; \
+	$(MAKE) views || status=1; \
+	$(MAKE) eco-copy eco_synth eco || status=1; \
+	$(MAKE) views VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srme || status=1; \
+	signoff run signoff/srme_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srme_eco || status=1; \
 	$(MAKE) own-checks -k || status=1; \
+	$(MAKE) eco-own-checks -k || status=1; \
+	exit $$status
+
+# The release bars on both revisions, after make signoff
+release:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/srme_release || status=1; \
+	signoff run signoff/srme_eco.toml --release -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/srme_eco_release || status=1; \
 	exit $$status

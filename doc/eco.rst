@@ -180,12 +180,14 @@ the skew against the other lane-B leaves, by the ECO revision's sign-off.
 Scan chain
 ~~~~~~~~~~
 
-Lane B holds chains 2 and 3. The twelve ``Vd`` flops join chain 2, which holds
-the existing sinks of the three leaves on the routed base. They are linked as
-one run, ordered by location, after the chain-2 flop nearest to them, so the
-chain grows by 12 flops and still ends at ``scan_out[2]``. The ECO script reads
-the chain of the leaf sinks from the database and stops if they are not all in
-chain 2. The scan shift simulation of the ECO revision covers the longer chain.
+The twelve ``Vd`` flops join the chain that holds most of the existing sinks of
+the three leaves on the routed base. On the balanced chains of the final base
+that is chain 2 (11 of the 12 sinks, the twelfth on chain 3). They are linked as
+one run, ordered by location, after the nearest flop of that chain, so the
+chain grows by 12 flops and still ends at its own ``scan_out``. The ECO script
+reads the chains from the database and checks afterwards that every chain
+still runs from its ``scan_in`` to its ``scan_out``. The scan shift simulation
+of the ECO revision shifts every chain of the ECO layout.
 
 Timing budget
 -------------
@@ -374,11 +376,30 @@ ECO netlist, equivalence and views
 ----------------------------------
 
 The ECO netlist comes from synthesizing ``build/eco/src/rtl`` with the flow's
-own synthesis. The ECO script (``flow/eco.tcl``) copies the fan-in cones of the
-changed registers from that netlist into the routed base database, adds the
-``Vd`` flops on their leaves and chain, and places, routes and repairs the
-changes. Equivalence compares the ECO's final netlist with the synthesized ECO
-netlist, and the RTL check compares that netlist with the patched RTL.
+own synthesis (``make eco_synth``). ``flow/eco_cones.py`` pairs the registers of
+the base and ECO netlists by name, finds every register and clock-gate input
+whose fan-in cone differs (94 in all, with the 12 new flops), and writes the
+database edits. Two steps keep the edit within the cell limit, because a gate
+for gate copy of the changed cones came to 407 gates and 12 flops:
+
+* Each copied cone is mapped again by ABC for the fewest cells (407 gates down
+  to 329), and every result is proved equal to the synthesized cone with
+  ABC's ``cec`` before it is used.
+* A gate of an old cone that the change leaves without loads is rewired in
+  place where a new gate of the same function lies within 80 um, instead of
+  adding a cell. Such a gate keeps its name and place. The other dead gates
+  are removed.
+
+``flow/eco.tcl`` then reads the routed base database with every cell locked,
+applies the edits, hangs the ``Vd`` flops on their leaves and chain, places
+only the new cells, repairs timing on sign-off's parasitics with the reserve
+held on ``voltage`` (the conducting voltage's reserve is the ECO's to spend),
+routes the changed nets again, repairs antennas, fills, extracts each corner
+and counts the cells added, moved, resized and removed. It stops if more than
+300 cells are added and moved, or if a clock-tree cell or an SRAM moves. The
+run record ECO on the routed base gives the figures. Equivalence compares the
+ECO's final netlist with the synthesized ECO netlist, and the RTL check
+compares it with the patched RTL.
 
 The hand-off views of ``srme_eco`` (GDS, LEF, Liberty, netlist, SPEF and SDC)
 are made by ``make views`` from the ECO layout, as for the base. The

@@ -11,6 +11,19 @@ gds = "build/srme_eco/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The ECO is made on the routed base, whose ports, pins, outline and clock tree stay as they are
+[frozen]
+start = "build/srme/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["drop*"]
+reason = "the twelve Vd flops are new sinks on the free slots of the ungated lane-B leaves clk_leaf_b_0 to clk_leaf_b_2; no clock cell is added, moved or resized"
+
+# At most 300 cells added or moved, repairs included
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 300.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srme_func.sdc"]
