@@ -171,8 +171,9 @@ architecture is reviewed in the same way and adds rows here.
        bits of ``-(Vdc + Vd)`` in its 17 flops. s0 adds only an OR for bit 17,
        an xor for bit 0 and one choice input. ``-Vd`` is an ordinary path from
        the ``Vd`` flops, with no exception.
-     - ECO revision bench runs, the ECO script's slack report of the
-       holding-to-snapshot path, the ECO revision's sign-off timing
+     - ECO revision bench runs, the ECO script's slack report (release run:
+       1.706 ns into the snapshot, 1.120 ns into the conducting voltage), the
+       ECO revision's sign-off timing
    * - R21
      - The reserve was budgeted on ``voltage`` alone in the specification,
        while the ECO lands in front of the conducting voltage and on the
@@ -201,7 +202,9 @@ architecture is reviewed in the same way and adds rows here.
      - Recounted from a synthesis of each changed module with the flow's
        mapping: 203 cells of logic, about 297 in all. Cells added, moved and
        resized count against the 300, and the ECO script must keep unchanged
-       cells of each cone.
+       cells of each cone. The script maps the copied cones again for fewest
+       cells and reuses dead gates in place, which gave 284 cells added and
+       none moved in the release run.
      - the ECO script's count, the ``[frozen]`` figures of the ECO sign-off
    * - R24
      - ``scripts/check_voltage_flops`` counts only ``voltage``, so a merged

@@ -99,8 +99,7 @@ The base revision ``srme`` goes to the tester line as frozen. The ECO revision
 approved, and both are delivered. ``make views`` builds the same set of views
 for a revision from its routed database and stream (``final.odb`` and
 ``final.gds``) and checks them. It does not run the flow, so build the revision
-with ``make final`` first. On the database of run 026 it took 68 seconds with
-``-j4`` and 2.4 minutes one session at a time.
+with ``make final`` first. It takes about two minutes a revision.
 
 .. code-block:: sh
 
@@ -153,26 +152,26 @@ Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from the routed database of run 026.
+from the release run (runs/060), for the base revision; the ECO revision's
+agree with them to within 1 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - checked against
-     - result on run 026
+     - result in the release run
    * - netlist
      - the database's ports, bit by bit, with their directions
-     - 257 port bits, and 259 with the supply pins, all match. Both files were
-       identical to the flow's own ``final.v`` and ``final_pg.v``.
+     - 257 port bits, and 259 with the supply pins, all match.
    * - abstract
      - the database's ports (name, direction, use and every shape) and the die
        size
-     - 259 pins and 852.96 by 3,411.84 um match. Obstructions cover Metal1 to
+     - 259 pins and 840.96 by 3,363.84 um match. Obstructions cover Metal1 to
        TopMetal1, and nothing is on TopMetal2.
    * - GDS
      - the abstract's macro name and size
-     - one top cell ``srme``, bounding box 852.96 by 3,411.84 um
+     - one top cell ``srme``, bounding box 840.96 by 3,363.84 um
    * - constraints
      - the source constraints, by reading each file alone in a fresh session
      - for both modes the constraints as read write out identically, and the
@@ -203,15 +202,15 @@ gives the worst difference, model less flat, for each kind of figure.
      - clock-to-output, latest
      - clock-to-output, earliest
    * - slow
-     - +14.8 ps (``in_vdc[5]``)
-     - -17.4 ps (``in_vdc[5]``)
-     - -0.8 ps
-     - -0.7 ps
-   * - fast
-     - +12.2 ps (``in_vdc[6]``)
-     - -12.4 ps (``in_vdc[6]``)
+     - +13.3 ps (``in_gate[0]``)
+     - -16.3 ps (``in_angle[15]``)
      - -0.7 ps
      - -0.6 ps
+   * - fast
+     - +11.7 ps (``in_angle[15]``)
+     - -12.0 ps (``in_angle[15]``)
+     - -0.7 ps
+     - -0.7 ps
 
 The input differences come from the drive inputs' long wires. Your timer
 computes the driver's delay into the model's pin capacitance as one lumped
@@ -261,10 +260,10 @@ What the views leave out
   the SPEF and ``srme_shift.sdc``.
 - The timing model holds no internal paths, no power data and no derates. Your
   derates scale its clock-to-output arcs as they scale flat timing (within
-  0.8 ps on run 026), but not its setup and hold values. With the ``func``
-  derates on both sides, flat timing needs up to 250 ps more setup and 233 ps
-  more hold at the slow corner than the model (97 and 91 ps at the fast
-  corner, both at ``scan_in[4]``). Sign off the paths between the chip and the
+  0.8 ps in the release run), but not its setup and hold values. With the
+  ``func`` derates on both sides, flat timing needs up to 260 ps more setup and
+  245 ps more hold at the slow corner than the model (102 and 97 ps at the fast
+  corner, at ``scan_in[4]`` and ``in_gate[0]``). Sign off the paths between the chip and the
   block flat, or add that margin.
 - The reset inputs carry their recovery check as a setup arc and no removal
   check, because the ``func`` constraints take the hold relation off the raw

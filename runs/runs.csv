@@ -20,3 +20,9 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,2026-12-25,ed54dd8,signoff,0.414,0.000,-0.090,0,216036,591523,first whole run; 23 checks pass; Metal1 rails across SRAMs; 26 antenna nets; port skew; SRAM pin slews
 031,2026-12-25,d4e28ed,signoff,0.483,0.000,-0.043,0,0,595339,second whole run; DRC LVS antenna clocks pass; one net at 384 fF; one scan input hold path
 032,2026-12-25,02310a4,signoff,0.403,0.000,-0.034,0,0,597578,third whole run; only the scan_in[6] hold path at the fast corner open
+040,2026-12-25,5cbec4b srme3,final,0.327,0.000,0.075,0,0,581078,outline from the frozen netlist at 52.07% starting; die 840.96 x 3363.84 um; flow per-corner timing
+041,2026-12-25,5cbec4b srme3,final,0.327,0.000,0.075,0,0,581078,flow timing with sign-off's extraction and capacitance spread; worst 5 setup and hold per corner equal sign-off's
+042,2026-12-25,5cbec4b srme3,final,0.327,0.000,0.075,0,0,581078,split trunk and branch balancing; clk spread 1.129 to 0.417 ns at slow; 595 pads
+043,2026-12-25,dfd8eb3 srme3,place,0.000,0.000,-0.115,,,546281,chains 383 to 384 flops; ties 3392 to 1045
+050,2026-12-25,eco trial on the routed base,eco,0.325,0.000,0.075,0,0,584590,284 cells added 0 moved of 300; equiv frozen placement routing antenna slack electrical pass
+060,2026-12-25,ab14642,signoff,0.327,0.000,0.075,0,0,581107,release run; SIGNOFF PASS srme and srme_eco; ECO setup +0.325 hold +0.075 284 cells added
