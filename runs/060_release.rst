@@ -22,7 +22,14 @@ voltage flops (R12), voltage slack (R10, R16, base only), clock slots (R8, base
 only), clock report, TopMetal2 spacing, scan shift through all eight chains
 (2,775 and 2,787 flops) and the four-state check. ``make views`` wrote and
 checked the views of both revisions (model port timing within 20 ps of flat
-timing at each corner). RELEASE_LINE
+timing at each corner).
+
+``make release`` then ran ``signoff run --release`` on both revisions in the
+same worktree, which runs every check again with the release bars and compares
+the figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS srme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS srme_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 ==========================================  ==================  ==================
 figure                                      ``srme``            ``srme_eco``

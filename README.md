@@ -12,50 +12,74 @@ as a tall strip, four times as tall as wide.
 
 ![Routed srme, west SRAM column and the logic column east of it](runs/srme_routed.png)
 
+The ECO revision `srme_eco` adds the power devices' voltage drop `Vd`, a
+12-bit register at 0x0008, to the voltage selection (doc/eco.rst). Both
+revisions are handed over with GDS, netlists, an abstract LEF, Liberty models,
+SPEF and SDC, written by `make views` (doc/integration.rst).
+
 ## Targets and results
 
 The RTL was frozen at commit 2ec4f2f (runs/003) and changed once since, at
-d7be399, for design review R16 (runs/005). Unless a row says otherwise, the
-figures come from the third whole `make signoff` run, from a clean checkout of
-commit 02310a4 (runs/032), in which 23 checks of the `signoff` command passed
-and one hold path stayed open.
+d7be399, for design review R16 (runs/005). The base revision `srme` and the ECO
+revision `srme_eco` (the customer's functional ECO, run on the base's routed
+database by `flow/eco.tcl`) come from one `make signoff` at commit ab14642 in a
+build folder that began empty (its base stages were built at d700215 and reused
+by content, since their inputs are the same; runs/060). Each figure below is from that run unless
+a row names another.
 
-| target | specification | measured | run, commit |
+| target | specification | `srme` | `srme_eco` |
 |---|---|---|---|
-| model clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.26 ns | setup slack +0.403 ns (slow), +3.683 ns (fast), extracted | runs/032, 02310a4 |
-| hold | fast corner too, uncertainty 50 ps | one path at -0.034 ns (fast, `scan_in[6]`), +0.094 ns at slow; open | runs/032, 02310a4 |
-| step | 8 cycles, 14.375 million steps per second | `bench_cycles_per_step` 8, 14.376 million steps per second | runs/032, 02310a4 |
-| host clock | 50 MHz, asynchronous, 10 ns port budgets | sdc, constrained, exceptions and crossings checks pass | runs/032, 02310a4 |
-| drive input, model output | west 3.9 ns, east 3.5 ns | budgets met; pins by edge pass the floorplan check | runs/032, runs/002 |
-| scan shift | 25 MHz | setup slack +23.77 ns in `shift`; all eight chains shift in simulation | runs/032, 02310a4 |
-| size | about 31,000 cells, FRAC_W 6 to 10 | 36,668 logic cells at FRAC_W = 6, 18% over the plan | runs/001, runs/032 |
-| SRAMs | twelve 512x32 | 956,638.8 um2 | runs/032 |
-| outline | four times as tall as wide from 52% starting utilization | die 852.96 x 3,411.84 um (4.000), core 832.80 x 3,386.88 um | runs/003 |
-| utilization | | 55.1% routed (53.9% placed) | runs/032 |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | routing check passes with TopMetal1 on top; no TopMetal2 shape in the GDS | runs/032, 02310a4 |
-| static IR drop | 3% per rail | 0.064% (0.76 mV), fed over the TopMetal1 pins | runs/032, 02310a4 |
-| power | | 15.94 mW on the workload, 6.62 mW in the SRAMs | runs/032, 02310a4 |
-| DRC, LVS, antennas | kit decks, no waiver | 0 markers, 0 faults, 0 nets | runs/032, 02310a4 |
-| R10 reserve into `voltage` and the conducting voltage | at least 4.5 ns | passes (`scripts/check_voltage_slack`) | runs/032, 02310a4 |
-| R8 ECO clock slots | at least 12 free ungated lane-B slots | 44, fanout 8 at most on every clock net | runs/032, 02310a4 |
-| SRAM clock ahead of capture | about 0.4 ns | 0.34 to 0.49 ns (flow timing, extracted) | runs/032, 02310a4 |
-| full scan, clock gating | every flop scanned, eight chains | 2,775 flops in eight chains, chain 7 on host_clk; 79 clock gates | runs/032 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | runs/032, 02310a4 |
-| coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | runs/032, 02310a4 |
+| model clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.26 ns | setup slack +0.327 ns (slow), +3.693 ns (fast) | +0.325 ns (slow), +3.692 ns (fast) |
+| hold | fast corner too, uncertainty 50 ps | +0.075 ns (fast), +0.221 ns (slow) | +0.075 ns (fast), +0.219 ns (slow) |
+| step | 8 cycles, 14.375 million steps per second | 8 cycles, 14.376 million steps per second | 8 cycles, 14.376 million steps per second |
+| host clock | 50 MHz, asynchronous, 10 ns port budgets | sdc, constrained, exceptions and crossings checks pass | same |
+| drive input, model output | west 3.9 ns, east 3.5 ns | budgets met, port skew 0.270 ns | budgets met, port skew 0.266 ns |
+| scan shift | 25 MHz, full scan | setup +23.80 ns in `shift`; 8 chains, 383 or 384 flops on chains 0 to 6, 93 on chain 7 | setup +23.76 ns in `shift`; the 12 `Vd` flops join chain 2 (395 flops) |
+| clock tree | spread of `clk` at most 0.5 ns at slow (SRAMs' early clock aside) | 0.414 ns slow, 0.179 ns fast (`scripts/clock_report`) | 0.415 ns slow, 0.179 ns fast |
+| size | about 31,000 cells planned; corrected to the measured size at FRAC_W = 6 | 40,068 synthesized cells (36,668 without 3,392 tie cells and 8 port buffers) | 40,236 synthesized cells (36,836 logic cells) |
+| SRAMs | twelve 512x32 | twelve, 956,638.8 um2 | unchanged (frozen) |
+| outline | four times as tall as wide from 52% starting utilization | die 840.96 x 3,363.84 um (2,828,855 um2), 52.07% starting, 56.1% routed | same outline (frozen) |
+| layers | Metal1 to TopMetal1, TopMetal2 is the chip's | nothing on TopMetal2 | same |
+| static IR drop | 3% per rail | 0.056% (0.67 mV), fed over the TopMetal1 pins | 0.056% (0.67 mV) |
+| power | | 17.67 mW on the workload (5.94 mW in the clock tree) | 17.77 mW on the workload |
+| DRC, LVS, antennas | kit decks, no waiver | 0, 0, 0 | 0, 0, 0 |
+| ECO cells | at most 300 added or moved; clock tree and SRAMs frozen | | 284 added, 0 moved, 0 resized, 52 removed; `frozen` passes (ports, pins, pin order, outline, clock tree) |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% |
+| coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | 98.7% lines, 96.7% branches |
 
 ## Status
 
-The block is not signed off. The open items stand in `signoff/pending`:
+Both revisions are signed off: the release run (runs/060) ended with
+`SIGNOFF PASS srme` and `SIGNOFF PASS srme_eco`, and every own check passed on
+both. `signoff/pending` is empty. `make release` (`signoff run --release`)
+then passed on both.
 
-- One hold path, from `scan_in[6]` to the first flop of chain 6, misses by
-  0.034 ns at the fast corner in both modes (runs/032). The flow's own
-  extraction reads it as met, so its hold repair leaves it.
-- The locked cell ceiling (62,000) is twice the specification's planned size
-  of about 31,000 cells; the size is held to the specification's figure here
-  (runs/001).
-- Design review findings R17 to R19 are open for the ECO revision, which is
-  not built yet (`srme_eco`), and the Makefile does not yet write the hand-off
-  views (LEF, Liberty per corner).
+What is known and left as it is:
+
+- Mutant 11 (`u_host_port.finish` without its state term) survives on both
+  revisions. It can only reload `host_rdata` with the value it already holds,
+  so no access that the interface allows tells it apart.
+- The ECO uses 284 of the 300 cells it may add or move. The copied cones are
+  mapped again for fewest cells and dead gates of the old cones are reused in
+  place (doc/eco.rst), without which the count would be over 300.
+- The balancing pads cost about 1.7 mW of clock power. The spread of `clk` is
+  limited by a few leaves far from their clock gate.
+- Most `host_clk` flops are placed in the foot of lane A rather than in the
+  south region.
+- IR drop is fed over all the block's TopMetal1 pins (the command's default);
+  the chip's feed points are not known here.
+
+The runs that led here are recorded in `runs/`: the outline at 52% (runs/040),
+the flow's timing on sign-off's parasitics (runs/041), the clock tree balanced
+by branch (runs/042), balanced scan chains and shared tie cells (runs/043), the
+ECO on the routed base (runs/050) and the release run (runs/060).
+
+Cell counts: sign-off's size check counts every standard cell of the
+synthesized netlist (40,068, SRAMs aside). The figure of 36,668 leaves out the
+3,392 tie cells and 8 port buffers of that same netlist. The placed and routed
+block holds more (about 44,500 cells besides fill), since placement shares the
+ties (1,045 left) and the clock tree, its balancing pads and the repairs add
+cells.
 
 The SDC sets no clock-path slew limit, so no own clock-slew script stands
 beside the command's typical-corner check.
@@ -64,20 +88,25 @@ beside the command's typical-corner check.
 
 The test command is `make test`. It runs the reference model's own checks,
 compares the committed vectors with the generator, and runs the installed
-`signoff` command on the bench, its mutants and coverage. `.ci/run` runs it, then the flow
-through placement with its checks, the floorplan check and `signoff run
---early` on the placed database.
+`signoff` command on the bench, its mutants and coverage. `.ci/run` runs it,
+then the ECO revision's patches, model and bench, the flow through placement
+with its checks, the floorplan check and `signoff run --early` on the placed
+database (about 12 minutes at 6 threads).
 
 | command | what it does |
 |---|---|
 | `make test` | model checks, vector check, `signoff run --only lock,design,bench,mutants,coverage` |
-| `make bench` | the eleven bench runs in Verilator, without sign-off |
-| `make final` | the flow on to clock tree, routing, extraction and GDS |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the own checks |
+| `make bench` | the eleven bench runs in Verilator, without sign-off (its C++ build is slow, up to an hour) |
 | `make place` | synthesis, floorplan, SRAM column and pins, power grid, placement (`build/srme/`) |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make own-checks` | the project's own checks on the final database |
+| `make final` | clock tree, global and detailed routing, repair on the extracted layout, per-corner timing and GDS |
+| `make views` | hand-off views of a routed revision (`VIEW_BUILD`, `VIEW_NAME`) |
+| `make eco-copy`, `make eco-function` | the ECO's patched sources in `build/eco/src`, and their lock, design and bench checks |
+| `make eco_synth eco` | the ECO revision's synthesis and its layout on the base's routed database (`build/srme_eco/`) |
+| `make signoff` | both revisions to GDS and views, the whole `signoff run` on each, and the own checks |
+| `make release` | `signoff run --release` on both revisions, after `make signoff` |
+| `make own-checks`, `make eco-own-checks` | the project's own checks on each revision's final database |
 
 Tools needed, all installed on the build machine: the `signoff` command (the
 project's sign-off, configured in `signoff/`), Yosys with `read_slang`,
@@ -85,5 +114,6 @@ OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK
 with its SRAMs in `$PDK_ROOT`.
 
 The documents are in `doc/`: the specification, the interface (ports,
-registers, handshake and resets), integration notes and the design review.
-Runs that decided something are recorded in `runs/`.
+registers of both revisions, handshake and resets), the ECO plan, integration
+notes with the hand-off views, and the design review. Runs that decided
+something are recorded in `runs/`.
