@@ -50,7 +50,8 @@ split trunk, branch pads, route pads        0.526        4.026        767 + 269
 split trunk, gates pulled, grt pads         0.417        3.330        448 + 147 + 0
 ==========================================  ===========  ===========  =================
 
-The last row is ``build/srme3``, the scripts of the release run. Its clock
+The last row is ``build/srme3``, the release run's scripts before the slew repair at
+``route_repair`` was added (the release run read 0.414 ns). Its clock
 report at each corner, without OCV derates::
 
     corner   clock         flops     min (ns)    mean (ns)     max (ns)  skew (ns)
