@@ -1,7 +1,8 @@
 # Implementation flow through placement
 
 BUILD ?= build/srme
-NUM_THREADS ?= 4
+# The layout repeats exactly only at one thread count, and every release is built at 8
+NUM_THREADS ?= 8
 FRAC_W ?= 6
 TOP := srme
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))

@@ -2,9 +2,9 @@
 
 VIEW_BUILD ?= build/srme
 VIEW_NAME ?= srme
-VIEWS := $(VIEW_BUILD)/views
-VIEW_WORK := $(VIEW_BUILD)/views_work
-VIEW_LOGS := $(VIEW_BUILD)/logs
+VIEWS ?= $(VIEW_BUILD)/views
+VIEW_WORK ?= $(VIEW_BUILD)/views_work
+VIEW_LOGS ?= $(VIEW_BUILD)/logs
 VIEW_MARGIN_PS ?= 20
 
 # Liberty corners: kit views and the name of each model's library
