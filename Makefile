@@ -53,9 +53,12 @@ signoff: final
 	$(MAKE) eco-own-checks -k || status=1; \
 	exit $$status
 
-# The release bars on both revisions, after make signoff
+# The release bars on both revisions, after make signoff, and the digests of the layouts released
 release:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/srme_release || status=1; \
 	signoff run signoff/srme_eco.toml --release -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/srme_eco_release || status=1; \
+	scripts/layout_digest build/srme/final.gds build/srme/final.def build/srme_eco/final.gds build/srme_eco/final.def \
+	  > $(SIGNOFF_OUT)/release_digest.txt || status=1; \
+	cat $(SIGNOFF_OUT)/release_digest.txt; \
 	exit $$status
