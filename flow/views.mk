@@ -10,15 +10,27 @@ VIEW_MARGIN_PS ?= 20
 # Liberty corners: kit views and the name of each model's library
 VIEW_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 VIEW_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 VIEW_PVT_slow := slow_1p08V_125C
+VIEW_PVT_typ := typ_1p20V_25C
 VIEW_PVT_fast := fast_1p32V_m40C
+
+# Models for each mode at each corner. Scan shift ties scan_en and test_mode to 1, which would take their arcs out
+# of the model, so its model and check leave those two ports free.
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typ fast
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_FREE_func :=
+VIEW_FREE_shift := scan_en test_mode
+view_mode = $(firstword $(subst _, ,$*))
+view_corner = $(lastword $(subst _, ,$*))
 
 VIEW_LAYOUT := $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_pg.v $(VIEWS)/$(VIEW_NAME).lef \
   $(foreach corner,slow typ fast,$(VIEWS)/$(VIEW_NAME)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
-VIEW_MODELS := $(foreach corner,slow fast,$(VIEWS)/$(VIEW_NAME)_$(corner).lib)
+VIEW_MODELS := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(VIEW_NAME)_$(case).lib)
 VIEW_CHECKS := $(VIEW_WORK)/$(VIEW_NAME)_pins.txt $(VIEW_WORK)/$(VIEW_NAME)_gds.txt $(foreach mode,func shift,$(VIEW_WORK)/$(VIEW_NAME)_$(mode).readback) \
-  $(foreach corner,slow fast,$(VIEW_WORK)/$(VIEW_NAME)_ports_$(corner).txt)
+  $(VIEW_WORK)/$(VIEW_NAME)_ports.txt
 VIEW_ENV = BUILD=$(VIEW_BUILD) VIEW_NAME=$(VIEW_NAME) VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK)
 
 # Follow the routed database and stream by content. The views never name them as prerequisites, because make
@@ -27,7 +39,7 @@ VIEW_ENV = BUILD=$(VIEW_BUILD) VIEW_NAME=$(VIEW_NAME) VIEWS=$(VIEWS) VIEW_WORK=$
 VIEW_SOURCE := $(VIEW_WORK)/source.sha256
 
 .PHONY: views views_clean
-.SECONDARY: $(foreach corner,slow fast,$(VIEW_WORK)/$(VIEW_NAME)_flat_$(corner).ports)
+.SECONDARY: $(foreach case,$(VIEW_CASES),$(VIEW_WORK)/$(VIEW_NAME)_flat_$(case).ports)
 
 views: $(VIEWS)/$(VIEW_NAME).gds $(VIEW_LAYOUT) $(VIEW_SDCS) $(VIEW_MODELS) $(VIEW_CHECKS)
 	@echo "views: $(VIEW_NAME) views in $(VIEWS) written and checked"
@@ -53,18 +65,26 @@ $(VIEW_WORK)/$(VIEW_NAME)_%.readback: $(VIEWS)/$(VIEW_NAME)_%.sdc
 	$(VIEW_ENV) VIEW_MODE=$* VIEW_SDC=$< $(OPENROAD) -log $(VIEW_LOGS)/views_readback_$*.log $(FLOW_DIR)/views_sdc.tcl
 	@touch $@
 
-# One session per corner, with only that corner loaded
-$(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEW_SOURCE) $(VIEWS)/$(VIEW_NAME)_func.sdc $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports $(VIEW_LAYOUT) $(FLOW_DIR)/views_model.tcl
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_PVT=$(VIEW_PVT_$*) VIEW_LIBS="$(VIEW_LIBS_$*)" $(OPENROAD) -log $(VIEW_LOGS)/views_model_$*.log $(FLOW_DIR)/views_model.tcl
+# One session per mode and corner, with only that corner loaded
+VIEW_CASE_ENV = $(VIEW_ENV) VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_FREE_PORTS="$(VIEW_FREE_$(view_mode))" \
+  VIEW_LIBS="$(VIEW_LIBS_$(view_corner))"
+$(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEW_SOURCE) $(VIEW_SDCS) $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports $(VIEW_LAYOUT) $(FLOW_DIR)/views_model.tcl
+	$(VIEW_CASE_ENV) VIEW_PVT=$(VIEW_PVT_$(view_corner)) $(OPENROAD) -log $(VIEW_LOGS)/views_model_$*.log $(FLOW_DIR)/views_model.tcl
 
 # Port timing flat and through the model, compared within the margin
-$(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports: $(VIEW_SOURCE) $(VIEWS)/$(VIEW_NAME)_func.sdc $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SIDE=flat VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) \
-	  $(OPENROAD) -log $(VIEW_LOGS)/views_ports_flat_$*.log $(FLOW_DIR)/views_ports.tcl
+$(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports: $(VIEW_SOURCE) $(VIEW_SDCS) $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
+	$(VIEW_CASE_ENV) VIEW_SIDE=flat VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) $(OPENROAD) -log $(VIEW_LOGS)/views_ports_flat_$*.log $(FLOW_DIR)/views_ports.tcl
 
 $(VIEW_WORK)/$(VIEW_NAME)_ports_%.txt: $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports $(VIEWS)/$(VIEW_NAME)_%.lib $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SIDE=model VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) \
-	  $(OPENROAD) -log $(VIEW_LOGS)/views_ports_model_$*.log $(FLOW_DIR)/views_ports.tcl
+	$(VIEW_CASE_ENV) VIEW_SIDE=model VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) $(OPENROAD) -log $(VIEW_LOGS)/views_ports_model_$*.log $(FLOW_DIR)/views_ports.tcl
+
+# Worst difference of each kind for every mode and corner
+$(VIEW_WORK)/$(VIEW_NAME)_ports.txt: $(foreach case,$(VIEW_CASES),$(VIEW_WORK)/$(VIEW_NAME)_ports_$(case).txt)
+	@{ echo "$(VIEW_NAME) Liberty models against flat timing with derates, worst difference model less flat (ps)"; \
+	  printf "%-6s %-6s %-24s %-24s %-30s %-30s\n" mode corner setup hold clock_to_output_max clock_to_output_min; \
+	  awk '$$1 == "summary" { printf "%-6s %-6s %-24s %-24s %-30s %-30s\n", $$2, $$3, $$4 " " $$5, $$6 " " $$7, $$8 " " $$9, $$10 " " $$11 }' $^; } > $@.tmp
+	@test $$(grep -c . $@.tmp) -eq $$(( $(words $^) + 2 )) || { echo "views: a port report has no summary line"; exit 1; }
+	@mv $@.tmp $@ && cat $@
 
 # Abstract and netlists against the database
 $(VIEW_WORK)/$(VIEW_NAME)_pins.txt: $(VIEW_SOURCE) $(VIEW_LAYOUT) $(FLOW_DIR)/views_pins.tcl

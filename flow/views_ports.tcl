@@ -1,15 +1,17 @@
 # Port timing of the block, flat or through its Liberty model
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set side $::env(VIEW_SIDE)
 set name $::env(VIEW_NAME)
 set views $::env(VIEWS)
 set work $::env(VIEW_WORK)
+set free_ports $::env(VIEW_FREE_PORTS)
 set margin [expr {$::env(VIEW_MARGIN_PS) / 1000.0}]
 set_thread_count $::env(NUM_THREADS)
 suppress_message STA 1010
 
-# Sort the func constraints into port clocks and the commands both sides share
-set handle [open $views/${name}_func.sdc]
+# Sort the mode's constraints into port clocks and the commands both sides share
+set handle [open $views/${name}_$mode.sdc]
 set text [read $handle]
 close $handle
 regsub -all {\\\n\s*} $text { } text
@@ -32,6 +34,9 @@ foreach line [split $text "\n"] {
     continue
   }
 
+  # Leave the scan controls free where the mode's model keeps their arcs
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]$} $line -> port] && $port in $free_ports} continue
+
   # The model is written for a sharp edge at its clock pins, so the clocks get no driver on either side
   if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} continue
 
@@ -42,7 +47,7 @@ foreach line [split $text "\n"] {
   }
 }
 if {![dict size $port_clock] || ![llength $clock_ports]} {
-  error "views: no port delays or clocks found in $views/${name}_func.sdc"
+  error "views: no port delays or clocks found in $views/${name}_$mode.sdc"
 }
 
 # Load the routed block, or the model in a top that only wires its ports through
@@ -58,7 +63,7 @@ if {$side eq "flat"} {
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
   read_lef $views/$name.lef
   read_liberty -corner $corner [lindex $libs 0]
-  read_liberty -corner $corner $views/${name}_$corner.lib
+  read_liberty -corner $corner $views/${name}_${mode}_$corner.lib
 
   # Take the ports from the netlist
   set handle [open $views/$name.v]
@@ -80,13 +85,13 @@ if {$side eq "flat"} {
   }
   close $handle
 
-  set handle [open $work/${name}_top.v w]
+  set handle [open $work/${name}_top_${mode}_$corner.v w]
   puts $handle "module ${name}_top ([join $ports {, }]);"
   puts $handle [join $declarations "\n"]
   puts $handle "  $module u_block ([join $connections {, }]);"
   puts $handle "endmodule"
   close $handle
-  read_verilog $work/${name}_top.v
+  read_verilog $work/${name}_top_${mode}_$corner.v
   link_design ${name}_top
 
   # Check the model's pins against the netlist's ports
@@ -109,21 +114,13 @@ dict for {port entry} $port_clock {
   set_${direction}_delay 0.0 -clock $clock [get_ports $port]
 }
 
+# Apply the mode's derates to the whole design on both sides. At the top they scale the model's delay arcs as
+# the chip's own derates do, and leave its setup and hold values alone, which hold the block's derates already.
+foreach line $derates { eval $line }
+
 # Propagate the clocks on both sides. At the top they reach the model's pins with no delay, the same as an ideal
 # clock, but OpenSTA subtracts a model's clock tree delay from its arcs when the clock is marked ideal.
 set_propagated_clock [all_clocks]
-
-# Record the edge that the budgeted driver gives at each data input, for the model to be written with
-if {$side eq "flat"} {
-  set handle [open $work/${name}_slews_$corner.sdc w]
-  dict for {port entry} $port_clock {
-    if {[lindex $entry 0] ne "input"} continue
-    foreach edge {rise fall} {
-      puts $handle [format "set_input_transition -%s %.4f \[get_ports {%s}\]" $edge [get_property [get_ports $port] slew_max_$edge] $port]
-    }
-  }
-  close $handle
-}
 
 # Setup and hold at each input, latest and earliest clock-to-output at each output, from the worst slack
 proc port_figures {} {
@@ -152,22 +149,55 @@ proc port_figures {} {
   return $figures
 }
 
-# Time without derates, as the model holds none, then with the func derates for reference
 set figures [port_figures]
-foreach line $derates { eval $line }
-set derated [port_figures]
-puts "views: $side timing at $corner gives [dict size $figures] port figures"
+puts "views: $side timing of $mode at $corner gives [dict size $figures] port figures"
 
 if {$side eq "flat"} {
-  set handle [open $work/${name}_flat_$corner.ports w]
-  puts $handle [list $figures $derated]
+
+  # Give every data input an arrival, and lump each input net into one capacitance at its port, as the chip's
+  # timer sees the model's pin
+  set input_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $port in $clock_ports} continue
+    dict set input_nets $port [get_nets [[$bterm getNet] getName]]
+  }
+  set inputs [dict keys $input_nets]
+  set arrival_clock [get_full_name [lindex [all_clocks] 0]]
+  dict for {port net} $input_nets {
+    if {![dict exists $port_clock $port]} { set_input_delay 0.0 -clock $arrival_clock [get_ports $port] }
+    sta::set_pi_model $port 0.0 0.0 [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  }
+
+  # Record the driver's delay into that capacitance, from the port to its first timed load
+  find_timing_paths -from [get_ports $inputs] -path_delay min_max -group_path_count 1
+  set drivers {}
+  foreach port $inputs {
+    set port_vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+    foreach load [get_pins -of_objects [dict get $input_nets $port]] {
+      set load_vertex [lindex [$load vertices] 0]
+      if {[sta::vertex_worst_arrival_path_rf $load_vertex rise max] ne "NULL"} break
+    }
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        set load_path [sta::vertex_worst_arrival_path_rf $load_vertex $edge $delay]
+        set port_path [sta::vertex_worst_arrival_path_rf $port_vertex $edge $delay]
+        if {$load_path eq "NULL" || $port_path eq "NULL"} continue
+        dict set drivers $port $delay,$edge [sta::time_sta_ui [expr {[$load_path arrival] - [$port_path arrival]}]]
+      }
+    }
+  }
+  puts "views: driver delays into the lumped pin capacitance recorded at [dict size $drivers] inputs"
+
+  set handle [open $work/${name}_flat_${mode}_$corner.ports w]
+  puts $handle [list $figures $drivers]
   close $handle
   exit
 }
 
 # Compare with flat timing of the routed block
-set handle [open $work/${name}_flat_$corner.ports]
-lassign [read $handle] flat flat_derated
+set handle [open $work/${name}_flat_${mode}_$corner.ports]
+lassign [read $handle] flat
 close $handle
 set rows {}
 set problems {}
@@ -188,8 +218,9 @@ set rows [lsort -real -decreasing -index 4 $rows]
 if {![llength $rows]} { lappend problems "no port is timed on either side" }
 
 # Report the worst differences of each kind
-set report [list "$name Liberty model against flat timing at $corner, margin $::env(VIEW_MARGIN_PS) ps, [llength $rows] figures (ns)"]
+set report [list "$name $mode Liberty model against flat timing at $corner with derates, margin $::env(VIEW_MARGIN_PS) ps, [llength $rows] figures (ns)"]
 lappend report [format "%-28s %-20s %9s %9s %9s" port figure flat model difference]
+set summary [list summary $mode $corner]
 foreach kind {setup hold clock_to_output_max clock_to_output_min} {
   set shown 0
   foreach row $rows {
@@ -197,35 +228,23 @@ foreach kind {setup hold clock_to_output_max clock_to_output_min} {
     lassign $key port figure
     if {$figure ne $kind || $shown == 3} continue
     lappend report [format "%-28s %-20s %9.4f %9.4f %9.4f" $port $figure $flat_value $model_value $difference]
+    if {!$shown} { lappend summary [format %+.1f [expr {$difference * 1000}]] $port }
     incr shown
   }
+  if {!$shown} { lappend summary - - }
 }
-
-# Report what the model leaves out of the func derates
-foreach kind {setup hold clock_to_output_max clock_to_output_min} {
-  set worst 0.0
-  set worst_port ""
-  dict for {key value} $flat_derated {
-    lassign $key port figure
-    if {$figure ne $kind || ![dict exists $derated $key]} continue
-    set difference [expr {[dict get $derated $key] - $value}]
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
-      set worst_port $port
-    }
-  }
-  lappend report [format "with the func derates on both sides, worst %s difference %.1f ps (%s)" $kind [expr {$worst * 1000}] $worst_port]
-}
+lappend report [join $summary]
 foreach line $report { puts "views: $line" }
 foreach problem $problems { puts "views: FAIL $problem" }
 
-set handle [open $work/${name}_ports_$corner.txt.new w]
+set result $work/${name}_ports_${mode}_$corner
+set handle [open $result.txt.new w]
 puts $handle [join [concat $report $problems] "\n"]
 close $handle
-file delete $work/${name}_ports_$corner.failed $work/${name}_ports_$corner.txt
+file delete $result.failed $result.txt
 if {[llength $problems]} {
-  file rename -force $work/${name}_ports_$corner.txt.new $work/${name}_ports_$corner.failed
-  error "views: the $corner model differs from flat timing beyond $::env(VIEW_MARGIN_PS) ps at [llength $problems] figures"
+  file rename -force $result.txt.new $result.failed
+  error "views: the $mode model at $corner differs from flat timing beyond $::env(VIEW_MARGIN_PS) ps at [llength $problems] figures"
 }
-file rename -force $work/${name}_ports_$corner.txt.new $work/${name}_ports_$corner.txt
-puts "views: the $corner model matches flat timing within $::env(VIEW_MARGIN_PS) ps"
+file rename -force $result.txt.new $result.txt
+puts "views: the $mode model at $corner matches flat timing within $::env(VIEW_MARGIN_PS) ps"
