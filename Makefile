@@ -38,15 +38,16 @@ early: $(BUILD)/6_place.odb
 ci: test place check_floorplan early
 
 # Whole sign-off of both revisions: rebuild the base to GDS, write its views, apply the ECO to the base's
-# database, write the ECO's views, run every check of the command on each, then the project's own checks
+# database, write the ECO's views, run every check of the command on each, then the project's own checks.
+# The views run their timing sessions four at a time, at two threads each.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff release
 signoff: final
 	@status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) views -j4 NUM_THREADS=2 || status=1; \
 	$(MAKE) eco-copy eco_synth eco || status=1; \
-	$(MAKE) views VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco || status=1; \
+	$(MAKE) views -j4 NUM_THREADS=2 VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srme || status=1; \
 	signoff run signoff/srme_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srme_eco || status=1; \
 	$(MAKE) own-checks -k || status=1; \
