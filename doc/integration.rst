@@ -99,15 +99,17 @@ The base revision ``srme`` goes to the tester line as frozen. The ECO revision
 approved, and both are delivered. ``make views`` builds the same set of views
 for a revision from its routed database and stream (``final.odb`` and
 ``final.gds``) and checks them. It does not run the flow, so build the revision
-with ``make final`` first. It takes about two minutes a revision.
+with ``make final`` first. It runs 24 OpenROAD sessions, most of them side by
+side, and takes a little over two minutes a revision with three sessions at
+two threads each (``-j3 NUM_THREADS=2``). ``make signoff`` runs four at a time.
 
 .. code-block:: sh
 
    # base revision, into build/srme/views/
-   make views -j4
+   make views -j4 NUM_THREADS=2
 
    # ECO revision, into build/srme_eco/views/
-   make views -j4 VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco
+   make views -j4 NUM_THREADS=2 VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco
 
 The file names below are the base revision's, and the ECO revision's begin
 with ``srme_eco`` instead. Inside, every view keeps the routed database's cell
@@ -131,11 +133,11 @@ module agree.
      - ``srme.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
    * - timing model
-     - ``srme_slow.lib`` (``slow_1p08V_125C``), ``srme_fast.lib``
-       (``fast_1p32V_m40C``)
-     - ``write_timing_model`` from the ``func`` constraints, in an OpenROAD
-       session of its own for each corner with only that corner and its SPEF
-       loaded
+     - ``srme_func_slow.lib`` and five more, one for each mode and corner
+       (below)
+     - ``write_timing_model`` from the mode's constraints, in an OpenROAD
+       session of its own for each mode and corner with only that corner and
+       its SPEF loaded
    * - parasitics
      - ``srme_slow.spef``, ``srme_typ.spef``, ``srme_fast.spef``
      - one extraction with the kit's rules, its capacitance scaled by 1.12, 1.0
@@ -148,12 +150,60 @@ module agree.
      - the interface specification, section Register map
      - the ECO revision adds ``Vd`` at 0x0008
 
+The timing models cover both sign-off modes at the slow, typical and fast
+corners of the kit. Each library is named after its file and its corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - library
+     - kit libraries
+     - SPEF
+   * - ``srme_func_slow.lib``, ``srme_shift_slow.lib``
+     - ``srme_func_slow_1p08V_125C``, ``srme_shift_slow_1p08V_125C``
+     - ``sg13g2_stdcell_slow_1p08V_125C``, SRAM ``slow_1p08V_125C``
+     - ``srme_slow.spef``
+   * - ``srme_func_typ.lib``, ``srme_shift_typ.lib``
+     - ``srme_func_typ_1p20V_25C``, ``srme_shift_typ_1p20V_25C``
+     - ``sg13g2_stdcell_typ_1p20V_25C``, SRAM ``typ_1p20V_25C``
+     - ``srme_typ.spef``
+   * - ``srme_func_fast.lib``, ``srme_shift_fast.lib``
+     - ``srme_func_fast_1p32V_m40C``, ``srme_shift_fast_1p32V_m40C``
+     - ``sg13g2_stdcell_fast_1p32V_m40C``, SRAM ``fast_1p32V_m55C``
+     - ``srme_fast.spef``
+
+The ECO revision's libraries begin with ``srme_eco_`` in the same way. Every
+model's cell is ``srme``, so load one mode's models at a time.
+
+A model is written from its mode's constraint file with an ``sg13g2_buf_4``
+on every data input and a sharp edge at both clock pins. In ``func``,
+``scan_en`` and ``test_mode`` keep their case analysis at 0, because the chip
+ties them off in operation, so the ``func`` models have no arcs on them. In
+``shift`` both are left free. ``srme_shift.sdc`` holds them at 1 by case
+analysis, which would remove their arcs, and the chip must time the paths
+that switch them between shift and capture.
+
+OpenSTA's ``write_timing_model`` sets the derates aside, so each session
+writes the model three times: on the computed delays, on delays annotated from
+an SDF that the mode's derates scale (0.95 on the early and 1.05 on the late
+delays of every cell and net), and once more with ideal clocks. The setup and
+hold values come from the derated writes and every delay arc from the first.
+The ideal clocks serve the arcs from a port to the registers of the other
+clock (``scan_en`` and ``test_mode`` to ``host_clk`` in ``shift``), because
+the constraints bound those crossings without clock latency
+(``set_max_delay -ignore_clock_latency``). Each setup and hold value is finally moved from the
+driver's input to the pin, by the delay that the timer gives the
+``sg13g2_buf_4`` into the pin's capacitance as one lumped load.
+
 Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from the release run (runs/060), for the base revision; the ECO revision's
-agree with them to within 1 ps.
+from the release run (runs/060), for the base revision, and the ECO revision's
+agree with them to within 1 ps. The timing model results come from ``make
+views`` at a later commit on the same routed databases (the release 1.0
+layout of runs/060), and they are read again after the next release run.
 
 .. list-table::
    :header-rows: 1
@@ -177,98 +227,184 @@ agree with them to within 1 ps.
      - for both modes the constraints as read write out identically, and the
        worst slack of every path group at the slow and fast corners is the same
    * - timing model
-     - the netlist's ports, and flat timing of the routed block (below)
-     - 257 pins match, and every port figure is within 20 ps
+     - the netlist's ports, and flat timing of the routed block with derates
+       (below)
+     - 257 pins match in each of the six models, and every port figure is
+       within 4 ps
    * - parasitics
      - none of their own
      - they are the parasitics that the constraint and timing model checks read
 
-The timing model check times each corner twice: the routed block flat with
-its SPEF, and the Liberty model in a top that only wires its ports through.
-Both sides read the ``func`` constraints with each port delay set to zero on
-the port's own clock, an ``sg13g2_buf_4`` driving every data input, 20 fF on
-every output, no driver on the clocks and no derates, since the model holds
-none. Every input's setup and hold and every output's latest and earliest
-clock-to-output delay are compared (492 figures a corner). The margin of
-20 ps (``VIEW_MARGIN_PS``) is less than half the hold uncertainty. The table
-gives the worst difference, model less flat, for each kind of figure.
+The timing model check times each mode and corner twice: the routed block flat
+with its SPEF, and the Liberty model in a top that only wires its ports
+through. Both sides read the mode's constraints with each port delay set to
+zero on the port's own clock, an ``sg13g2_buf_4`` driving every data input,
+20 fF on every output, no driver on the clocks, and the mode's derates on the
+whole design, which is the setup that Using the timing model asks of you. In
+``shift`` neither side holds ``scan_en`` or ``test_mode`` by case analysis.
+Every input's setup and hold and every output's latest and earliest
+clock-to-output delay are compared (492 figures a corner in ``func``, 500 in
+``shift``). The check fails beyond 20 ps (``VIEW_MARGIN_PS``), which is less
+than half the hold uncertainty. It writes the worst difference of each kind to
+``srme_ports.txt`` in the views' work folder, and the table gives them for the
+base revision, model less flat. The ECO revision's agree to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - mode
+     - corner
      - setup
      - hold
      - clock-to-output, latest
      - clock-to-output, earliest
-   * - slow
-     - +13.3 ps (``in_gate[0]``)
-     - -16.3 ps (``in_angle[15]``)
-     - -0.7 ps
+   * - ``func``
+     - slow
+     - -0.1 ps
+     - -3.7 ps (``host_req``)
+     - -0.8 ps
      - -0.6 ps
-   * - fast
-     - +11.7 ps (``in_angle[15]``)
-     - -12.0 ps (``in_angle[15]``)
+   * - ``func``
+     - typ
+     - +0.0 ps
+     - -1.9 ps (``host_req``)
+     - -0.9 ps
      - -0.7 ps
+   * - ``func``
+     - fast
+     - -0.0 ps
+     - -1.1 ps (``host_req``)
+     - -0.8 ps
      - -0.7 ps
+   * - ``shift``
+     - slow
+     - +0.1 ps
+     - -3.7 ps (``host_req``)
+     - -0.8 ps
+     - -0.5 ps
+   * - ``shift``
+     - typ
+     - -0.0 ps
+     - -1.9 ps (``host_req``)
+     - -0.9 ps
+     - -0.7 ps
+   * - ``shift``
+     - fast
+     - -0.0 ps
+     - -1.1 ps (``host_req``)
+     - -0.8 ps
+     - -0.6 ps
 
-The input differences come from the drive inputs' long wires. Your timer
-computes the driver's delay into the model's pin capacitance as one lumped
-load, which is slower than into the wire's resistance and capacitance, so the
-model asks for slightly more setup and less hold there. A fast model written
-with the slow and fast corners loaded together failed this check at all 308
-output figures (``scan_out[3]`` read 6.296 ns against 2.427 ns flat), which is
-why each corner has a session of its own.
+The check has failed on these inputs, which shaped the models:
+
+- A ``func`` model at slow with its setup and hold values taken from the write
+  without derates failed at 184 figures, by up to -260.6 ps of setup and
+  -244.7 ps of hold (``scan_in[4]``).
+- The same check with a margin of 1 ps failed at the hold of ``host_req``
+  (-3.7 ps).
+- Written with latency in its crossing arcs, the ``shift`` model at slow asked
+  for 1,108.6 ps less setup at ``scan_en`` than flat timing, whose path to a
+  ``host_clk`` register is bounded without clock latency.
+- Written with only the driver's edge at each input, instead of the driver
+  itself, the ECO revision's ``shift`` model at slow differed at ``scan_en``
+  by +113.5 ps of setup and -90.5 ps of hold. The lumped pin capacitance
+  (357 fF) hides the resistance of that input net, which the ECO routes
+  1.5 mm north to the ``Vd`` flops. The other inputs differed by up to 16 ps
+  for the same reason.
+- A fast model written with the slow and fast corners loaded together failed
+  at all 308 output figures (``scan_out[3]`` read 6.296 ns against 2.427 ns
+  flat), which is why each corner has a session of its own.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Load the model of the mode that you time with the kit's libraries of the same
+corner, for example ``srme_func_slow.lib`` with
+``sg13g2_stdcell_slow_1p08V_125C``. The setup below is exactly the one that the
+check uses on its model side, and the figures in the table above hold only
+with it.
+
+Apply the OCV derates of the sign-off constraints to every cell and net delay
+of your design, the block's instance included:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+   set_timing_derate -early 0.95 -net_delay
+   set_timing_derate -late 1.05 -net_delay
+
+The model's setup and hold values already hold the block's derates, and these
+commands leave check arcs alone, so never derate the block with
+``-cell_check``. Its clock-to-output arcs are written without derates, because
+a Liberty arc has one delay for early and late paths, and your derates scale
+them as they scale flat timing. A derate set only on the kit's lib cells (for
+example ``[get_lib_cells sg13g2_stdcell*/*]``) or only on your own instances
+leaves those arcs at their nominal delay, which times the block's outputs
+without OCV. A lib cell derate also misses the drivers that
+``set_driving_cell`` names.
+
 Propagate the clocks in your top-level timing, even before your own tree is
 built. With an ideal clock, OpenSTA subtracts the model's clock tree delay from
 its arcs, which moves every port figure by the block's insertion delay. The
-model gives that delay on each clock pin.
+model gives that delay on each clock pin, without derates.
 
 .. list-table::
    :header-rows: 1
 
    * - clock pin
      - insertion delay, slow
+     - insertion delay, typ
      - insertion delay, fast
      - pin capacitance, slow
    * - ``clk``
-     - 1.54 to 3.35 ns
-     - 0.63 to 1.38 ns
-     - 51 fF
+     - 2.33 to 3.44 ns
+     - 1.43 to 2.13 ns
+     - 0.92 to 1.40 ns
+     - 77 fF
    * - ``host_clk``
-     - 0.79 to 1.10 ns
-     - 0.36 to 0.49 ns
-     - 171 fF
+     - 0.89 to 1.32 ns
+     - 0.58 to 0.84 ns
+     - 0.40 to 0.57 ns
+     - 178 fF
+
+These are the base revision's figures, and the ECO revision's agree with them
+to within 12 ps.
+
+A path from a port on one clock to the block's registers on the other crosses
+between asynchronous clocks. Bound it as the block's constraints do, with
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period (8.695 ns) in
+``func`` and 40 ns in ``shift`` in both directions between ``clk`` and
+``host_clk``, and ``set_false_path -hold`` between them. The ``shift`` models'
+arcs from ``scan_en`` and ``test_mode`` to ``host_clk`` hold no clock latency
+for that reason.
 
 The model's setup and hold values are single numbers that do not follow the
-input slew. They are written for the edge that an ``sg13g2_buf_4`` gives at
-each data input and for a sharp edge at each clock pin, and they leave out the
-driver's own delay, which your timer adds from your driver and the pin
-capacitance. The drive inputs have large pins (``in_vdc`` up to 104 fF,
-``in_angle`` up to 66 fF at the slow corner), so drive them with a buffer at
+input slew. They are written for an ``sg13g2_buf_4`` with a sharp input edge
+driving each data input and for a sharp edge at each clock pin, and they leave
+out the driver's delay into the pin capacitance, which your timer adds. With
+that driver the model gives flat timing. Your timer computes any driver's
+delay into the pin capacitance as one lumped load, while the block's input net
+has resistance, so a weaker driver on a long input net makes the model
+differ from flat timing. The drive inputs have large pins (``in_gate`` and
+``in_angle`` up to 102 fF, ``in_vdc`` up to 64 fF at the slow corner), and so
+does ``scan_en`` in the ECO revision (357 fF). Drive them with a buffer at
 least as strong as ``sg13g2_buf_4``.
+
+Tie ``scan_en`` and ``test_mode`` to 0 in functional timing, as the ``func``
+models assume. Time scan shift with the ``shift`` models and drive both pins.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The timing model covers the ``func`` mode only. ``scan_en`` and
-  ``test_mode`` have no arcs in it, so time scan shift flat with the netlist,
-  the SPEF and ``srme_shift.sdc``.
-- The timing model holds no internal paths, no power data and no derates. Your
-  derates scale its clock-to-output arcs as they scale flat timing (within
-  0.8 ps in the release run), but not its setup and hold values. With the
-  ``func`` derates on both sides, flat timing needs up to 260 ps more setup and
-  245 ps more hold at the slow corner than the model (102 and 97 ps at the fast
-  corner, at ``scan_in[4]`` and ``in_gate[0]``). Sign off the paths between the chip and the
-  block flat, or add that margin.
-- The reset inputs carry their recovery check as a setup arc and no removal
-  check, because the ``func`` constraints take the hold relation off the raw
-  reset pins.
-- No model is written at the typical corner.
+- The timing models hold no internal paths and no power data.
+- Each clock-to-output arc is written from the latest path to its output, so
+  the earliest clock-to-output delay is that path's delay with your early
+  derate. It agrees with flat timing to within 0.7 ps on both revisions.
+- In ``func`` the reset inputs carry their recovery check as a setup arc and
+  no removal check, because the ``func`` constraints take the hold relation
+  off the raw reset pins. Those constraints give them no port delay, so the
+  timing model check compares them only in ``shift``.
 - The abstract has no antenna data, so nets that cross the block's edge can
   break the antenna rule in the chip's GDS while the chip's own antenna check
   passes. Put an ``sg13g2_antennanp`` beside each of the block's inputs and
