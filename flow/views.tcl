@@ -6,8 +6,21 @@ set views $::env(VIEWS)
 set work $::env(VIEW_WORK)
 read_design final
 
-# Write the netlists with and without supply pins
-write_verilog $views/$name.v
+# Find the physical-only cells, which drive no signal
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] in {OUTPUT INOUT}} { incr outputs }
+  }
+  if {$outputs == 0} {
+    lappend physical [$master getName]
+    puts "views: [$master getName] ([$master getType]) left out of $name.v"
+  }
+}
+
+# Write the logical netlist without them, and the supply netlist for LVS with every cell
+write_verilog -remove_cells $physical $views/$name.v
 write_verilog -include_pwr_gnd $views/${name}_pg.v
 
 # Block every used layer over the whole outline, since the chip may route over the block only on TopMetal2

@@ -73,6 +73,23 @@ dict for {port entry} $ports {
   if {[string match "TopMetal2 *" [lindex $entry 2]]} { lappend problems "port $port has a shape on TopMetal2" }
 }
 
+# Count the database's instances by master, all of them and those that drive a signal
+set drives {}
+set all_cells {}
+set logical_cells {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![dict exists $drives $cell]} {
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] in {OUTPUT INOUT}} { incr outputs }
+    }
+    dict set drives $cell [expr {$outputs > 0}]
+  }
+  dict incr all_cells $cell
+  if {[dict get $drives $cell]} { dict incr logical_cells $cell }
+}
+
 # Compare each netlist's ports, bit by bit, with the database's
 foreach {netlist supplies} [list $views/$name.v 0 $views/${name}_pg.v 1] {
   set handle [open $netlist]
@@ -87,7 +104,23 @@ foreach {netlist supplies} [list $views/$name.v 0 $views/${name}_pg.v 1] {
       for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} { dict set bits "$port\[$bit\]" $io_type }
     }
   }
+
+  # Count the instances by master after the declarations
+  set cells {}
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(} $line -> cell]} continue
+    if {$cell ni {module input output inout wire assign}} { dict incr cells $cell }
+  }
   close $handle
+  set expected_cells [expr {$supplies ? $all_cells : $logical_cells}]
+  foreach cell [lsort -unique [concat [dict keys $cells] [dict keys $expected_cells]]] {
+    set found [expr {[dict exists $cells $cell] ? [dict get $cells $cell] : 0}]
+    set wanted [expr {[dict exists $expected_cells $cell] ? [dict get $expected_cells $cell] : 0}]
+    if {$found != $wanted} { lappend problems "$netlist has $found instances of $cell, the database $wanted" }
+  }
+  set found [tcl::mathop::+ 0 {*}[dict values $cells]]
+  set wanted [tcl::mathop::+ 0 {*}[dict values $expected_cells]]
+  puts "views: $netlist has $found instances, the database $wanted [expr {$supplies ? {in all} : {that drive a signal}}]"
   set expected 0
   dict for {port entry} $ports {
     lassign $entry io_type sig_type
@@ -109,4 +142,4 @@ foreach problem $problems { puts "views: FAIL $problem" }
 if {[llength $problems]} {
   error "views: abstract or netlists differ from the database at [llength $problems] points"
 }
-puts "views: abstract and netlists match the database's ports and outline"
+puts "views: abstract and netlists match the database's ports, instances and outline"
