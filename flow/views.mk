@@ -17,7 +17,8 @@ VIEW_LAYOUT := $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_pg.v $(VIEWS)/$(VIE
   $(foreach corner,slow typ fast,$(VIEWS)/$(VIEW_NAME)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
 VIEW_MODELS := $(foreach corner,slow fast,$(VIEWS)/$(VIEW_NAME)_$(corner).lib)
-VIEW_CHECKS := $(VIEW_WORK)/$(VIEW_NAME)_pins.txt $(VIEW_WORK)/$(VIEW_NAME)_gds.txt $(foreach mode,func shift,$(VIEW_WORK)/$(VIEW_NAME)_$(mode).readback) \
+VIEW_CHECKS := $(VIEW_WORK)/$(VIEW_NAME)_pins.txt $(VIEW_WORK)/$(VIEW_NAME)_gds.txt $(VIEW_WORK)/$(VIEW_NAME)_antenna.txt \
+  $(foreach mode,func shift,$(VIEW_WORK)/$(VIEW_NAME)_$(mode).readback) \
   $(foreach corner,slow fast,$(VIEW_WORK)/$(VIEW_NAME)_ports_$(corner).txt)
 VIEW_ENV = BUILD=$(VIEW_BUILD) VIEW_NAME=$(VIEW_NAME) VIEWS=$(VIEWS) VIEW_WORK=$(VIEW_WORK)
 
@@ -41,9 +42,10 @@ $(VIEW_SOURCE): FORCE
 $(VIEWS)/$(VIEW_NAME).gds: $(VIEW_SOURCE)
 	cp $(VIEW_BUILD)/final.gds $@.tmp && mv $@.tmp $@
 
-# Netlists, abstract and parasitics from one session
-$(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl
-	$(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/views_layout.log $(FLOW_DIR)/views.tcl || { rm -f $(VIEW_LAYOUT); exit 1; }
+# Netlists, bare abstract and parasitics from one session, then the abstract's antenna data and obstruction
+$(VIEW_LAYOUT) &: $(VIEW_SOURCE) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_abstract.py $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl
+	$(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/views_layout.log $(FLOW_DIR)/views.tcl && \
+	  $(VIEW_ENV) $(OPENROAD) -python -log $(VIEW_LOGS)/views_abstract.log $(FLOW_DIR)/views_abstract.py || { rm -f $(VIEW_LAYOUT); exit 1; }
 
 # Each mode's constraints resolved on the routed tree, then read back alone in a session of their own
 $(VIEWS)/$(VIEW_NAME)_%.sdc: constraints/srme_%.sdc $(VIEW_SOURCE) $(VIEW_LAYOUT) $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/common.tcl
@@ -75,6 +77,12 @@ $(VIEW_WORK)/$(VIEW_NAME)_pins.txt: $(VIEW_SOURCE) $(VIEW_LAYOUT) $(FLOW_DIR)/vi
 $(VIEW_WORK)/$(VIEW_NAME)_gds.txt: $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(FLOW_DIR)/views_gds.py
 	klayout -b -r $(FLOW_DIR)/views_gds.py -rd gds_file=$(VIEWS)/$(VIEW_NAME).gds -rd lef_file=$(VIEWS)/$(VIEW_NAME).lef > $@.log 2>&1; \
 	  status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
+
+# Antenna data of every signal pin recounted from the stream's wiring, the supply netlist and the kit's cell abstracts
+$(VIEW_WORK)/$(VIEW_NAME)_antenna.txt: $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_pg.v $(FLOW_DIR)/views_antenna.py
+	klayout -b -r $(FLOW_DIR)/views_antenna.py -rd gds_file=$(VIEWS)/$(VIEW_NAME).gds -rd lef_file=$(VIEWS)/$(VIEW_NAME).lef \
+	  -rd netlist_file=$(VIEWS)/$(VIEW_NAME)_pg.v > $@.log 2>&1; \
+	  status=$$?; grep -v '^views: .* cell pins) ' $@.log; test $$status -eq 0 && mv $@.log $@
 
 views_clean:
 	rm -rf $(VIEWS) $(VIEW_WORK)

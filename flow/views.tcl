@@ -23,8 +23,8 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst g
 write_verilog -remove_cells $physical $views/$name.v
 write_verilog -include_pwr_gnd $views/${name}_pg.v
 
-# Block every used layer over the whole outline, since the chip may route over the block only on TopMetal2
-write_abstract_lef -bloat_occupied_layers $views/$name.lef
+# Write the bare abstract, which views_abstract.py completes with antenna data and the outline obstruction
+write_abstract_lef -bloat_occupied_layers $work/${name}_bare.lef
 
 # Extract once and scale the capacitance to each corner as sign-off does
 extract_corners $work/$name
@@ -32,4 +32,4 @@ foreach corner {slow typ fast} {
   file rename -force $work/$name.$corner.spef $views/${name}_$corner.spef
 }
 file delete $work/$name.nom.spef
-puts "views: wrote the netlists, the abstract and SPEF at the slow, typ and fast corners"
+puts "views: wrote the netlists, the bare abstract and SPEF at the slow, typ and fast corners"

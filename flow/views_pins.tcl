@@ -73,6 +73,109 @@ dict for {port entry} $ports {
   if {[string match "TopMetal2 *" [lindex $entry 2]]} { lappend problems "port $port has a shape on TopMetal2" }
 }
 
+# Take the routing layers below TopMetal2 and the cuts between them
+set tech [ord::get_db_tech]
+set free_level [[$tech findLayer TopMetal2] getRoutingLevel]
+set metals {}
+set cuts {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] < $free_level} {
+    lappend metals [$layer getName]
+  } elseif {[$layer getType] eq "CUT" && [$layer getLowerLayer] ne "NULL" && [$layer getUpperLayer] ne "NULL"
+            && [[$layer getLowerLayer] getRoutingLevel] >= 1 && [[$layer getUpperLayer] getRoutingLevel] < $free_level} {
+    lappend cuts [$layer getName]
+  }
+}
+
+# Check that every one of those layers is obstructed over the whole outline
+set width [$master getWidth]
+set height [$master getHeight]
+foreach metal $metals {
+  set boxes {}
+  set xs [list 0 $width]
+  set ys [list 0 $height]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne $metal} continue
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend xs {*}[lmap x [list [$box xMin] [$box xMax]] {expr {min(max($x, 0), $width)}}]
+    lappend ys {*}[lmap y [list [$box yMin] [$box yMax]] {expr {min(max($y, 0), $height)}}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set open 0.0
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+      set x [expr {($left + $right) / 2.0}]
+      set y [expr {($bottom + $top) / 2.0}]
+      set covered 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set covered 1; break }
+      }
+      if {!$covered} { set open [expr {$open + ($right - $left) * double($top - $bottom) / $dbu / $dbu}] }
+    }
+  }
+  if {$open > 0} { lappend problems [format "abstract leaves %.2f um2 of %s open" $open $metal] }
+}
+puts "views: obstructions checked over the whole outline on [join $metals {, }]"
+
+# Read each pin's antenna statements back from the abstract's text
+set handle [open $views/$name.lef]
+set antenna {}
+set pin ""
+set model OXIDE1
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    set model OXIDE1
+    continue
+  }
+  if {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $pin} { set pin "" }
+  if {$pin eq ""} continue
+  regexp {^\s*ANTENNAMODEL\s+(\S+)\s*;} $line -> model
+  if {![regexp {^\s*(ANTENNA\w+)\s+(\S+)(\s+LAYER\s+(\S+))?\s*;} $line -> kind value - layer]} continue
+  if {$kind eq "ANTENNAMODEL" || ($kind eq "ANTENNAGATEAREA" && $model ne "OXIDE1")} continue
+  set key [expr {$kind in {ANTENNAGATEAREA ANTENNADIFFAREA} ? $kind : "$kind $layer"}]
+  if {[dict exists $antenna $pin $key]} { lappend problems "abstract pin $pin gives $key twice" }
+  dict set antenna $pin $key $value
+}
+close $handle
+
+# Check that every signal pin carries every kind, zeros written out
+set complete 0
+set signals 0
+set keys [list ANTENNAGATEAREA ANTENNADIFFAREA]
+foreach metal $metals { lappend keys "ANTENNAPARTIALMETALAREA $metal" }
+foreach cut $cuts { lappend keys "ANTENNAPARTIALCUTAREA $cut" }
+dict for {port entry} $ports {
+  lassign $entry io_type sig_type shapes
+  if {$sig_type in {POWER GROUND}} continue
+  incr signals
+  set missing 0
+  foreach key $keys {
+    if {![dict exists $antenna $port $key]} {
+      lappend problems "abstract pin $port has no $key"
+      incr missing
+    } elseif {![string is double -strict [dict get $antenna $port $key]] || [dict get $antenna $port $key] < 0} {
+      lappend problems "abstract pin $port has $key [dict get $antenna $port $key]"
+      incr missing
+    }
+  }
+  if {!$missing} { incr complete }
+
+  # Expect at least the pin's own shape in its metal, and the shape on the outline so the chip can reach it
+  set on_edge 0
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set key "ANTENNAPARTIALMETALAREA $layer"
+    if {!$missing && [dict get $antenna $port $key] < ($x1 - $x0) * ($y1 - $y0) - 1e-6} {
+      lappend problems "abstract pin $port has $key [dict get $antenna $port $key], less than its own shape"
+    }
+    if {$x0 <= 0 || $y0 <= 0 || $x1 >= [$die dx] / double($dbu) || $y1 >= [$die dy] / double($dbu)} { set on_edge 1 }
+  }
+  if {!$on_edge} { lappend problems "signal pin $port does not touch the outline" }
+}
+puts "views: $complete of $signals signal pins carry every kind of antenna data, on [join $metals {, }] and [join $cuts {, }]"
+
 # Count the database's instances by master, all of them and those that drive a signal
 set drives {}
 set all_cells {}
@@ -142,4 +245,4 @@ foreach problem $problems { puts "views: FAIL $problem" }
 if {[llength $problems]} {
   error "views: abstract or netlists differ from the database at [llength $problems] points"
 }
-puts "views: abstract and netlists match the database's ports, instances and outline"
+puts "views: abstract and netlists match the database's ports, instances and outline, and every signal pin has its antenna data"
