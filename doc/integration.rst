@@ -99,7 +99,7 @@ The base revision ``srme`` goes to the tester line as frozen. The ECO revision
 approved, and both are delivered. ``make views`` builds the same set of views
 for a revision from its routed database and stream (``final.odb`` and
 ``final.gds``) and checks them. It does not run the flow, so build the revision
-with ``make final`` first. It takes about two minutes a revision.
+with ``make final`` first. It takes about two and a half minutes a revision.
 
 .. code-block:: sh
 
@@ -125,11 +125,16 @@ module agree.
      - a copy of the stream that sign-off checks
    * - netlist
      - ``srme.v``, ``srme_pg.v``
-     - ``write_verilog`` from the routed database, without and with the
-       ``VDD`` and ``VSS`` pins
+     - ``write_verilog`` from the routed database. ``srme.v`` is for
+       simulation and timing and leaves out the physical-only cells (the fill
+       cells and antenna diodes, found as the masters without an output signal
+       pin). ``srme_pg.v`` is for LVS and holds every cell with its ``VDD``
+       and ``VSS`` pins.
    * - abstract
      - ``srme.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef``, then each signal pin's antenna data and an
+       obstruction over the whole outline on Metal1 to TopMetal1 added by
+       ``flow/views_abstract.py`` (below)
    * - timing model
      - ``srme_slow.lib`` (``slow_1p08V_125C``), ``srme_fast.lib``
        (``fast_1p32V_m40C``)
@@ -152,23 +157,35 @@ Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from the release run (runs/060), for the base revision; the ECO revision's
-agree with them to within 1 ps.
+from the views of the release 1.0 layout (runs/060), for the base revision.
+The ECO revision's timing figures agree with them to within 1 ps, and its
+instance counts are given in parentheses.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - checked against
-     - result in the release run
+     - result for the release 1.0 layout
    * - netlist
-     - the database's ports, bit by bit, with their directions
-     - 257 port bits, and 259 with the supply pins, all match.
+     - the database's ports, bit by bit, with their directions, and its
+       instances of each master: in ``srme.v`` those that drive a signal, in
+       ``srme_pg.v`` all
+     - 257 port bits, and 259 with the supply pins, all match. ``srme.v`` has
+       44,317 instances (44,549) and ``srme_pg.v`` 142,116 (142,180), as the
+       database has.
    * - abstract
-     - the database's ports (name, direction, use and every shape) and the die
-       size
-     - 259 pins and 840.96 by 3,363.84 um match. Obstructions cover Metal1 to
-       TopMetal1, and nothing is on TopMetal2.
+     - the database's ports (name, direction, use and every shape), the die
+       size, the obstruction of every routing layer below TopMetal2, and the
+       antenna data of every signal pin as read back from the file
+     - 259 pins and 840.96 by 3,363.84 um match, and every signal pin touches
+       the outline. Metal1 to TopMetal1 are obstructed over the whole outline,
+       and nothing is on TopMetal2. All 257 signal pins carry every kind of
+       antenna data on every layer.
+   * - antenna data
+     - a recount of every signal pin: metal and cut areas from the GDS, gate
+       and diffusion areas from ``srme_pg.v`` and the kit's cell LEF
+     - all 257 pins agree, to the last written digit
    * - GDS
      - the abstract's macro name and size
      - one top cell ``srme``, bounding box 840.96 by 3,363.84 um
@@ -220,6 +237,79 @@ with the slow and fast corners loaded together failed this check at all 308
 output figures (``scan_out[3]`` read 6.296 ns against 2.427 ns flat), which is
 why each corner has a session of its own.
 
+Antenna data
+~~~~~~~~~~~~
+
+Every signal pin of the abstract carries the antenna data of its net inside the
+block, in the ``OXIDE1`` model of the kit's technology LEF:
+
+- ``ANTENNAGATEAREA`` is the gate area of every cell input on the net, from the
+  kit's cell LEF.
+- ``ANTENNADIFFAREA`` is the diffusion area of the driving output and of every
+  antenna diode on the net.
+- ``ANTENNAPARTIALMETALAREA`` on each of Metal1 to TopMetal1 and
+  ``ANTENNAPARTIALCUTAREA`` on each of Via1 to TopVia1 give the area of the
+  block's own wiring of the net on that layer: routed wires, the router's
+  patches, every layer of each via, the pin shape and the Metal1 pin shapes of
+  the cells on the net, with overlaps counted once.
+
+A kind or layer that is zero is written as 0, so every signal pin carries 13
+values (gate, diffusion, six metal layers and five cut layers). The gate and diffusion areas are given on the pin's own layer, as the
+kit's cells and SRAMs give them. ``flow/views_abstract.py`` reads all of them
+from the routed database (the net's cell pins, their masters' antenna models
+and the net's wiring). The check ``flow/views_antenna.py`` counts them again
+another way: KLayout traces each pin's net in the GDS from the pin through
+Metal1 to TopMetal1 without contacts, so the net ends at the cells' Metal1, and
+the gate and diffusion areas are summed from the cell pins that ``srme_pg.v``
+puts on the port's net and the kit's cell LEF. It fails on a difference above
+0.001 um2 of metal or cut area, or 0.0001 um2 of gate or diffusion area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - on the net inside
+     - gate (um2)
+     - diffusion (um2)
+     - metal (um2)
+     - cuts (um2)
+   * - ``clk``
+     - south
+     - ``sg13g2_buf_8`` input
+     - 0.7254
+     - 0
+     - 82.577, of which 70.534 on Metal4
+     - 0.1805
+   * - ``in_vdc[3]``
+     - west
+     - ``sg13g2_buf_1`` input, antenna diode
+     - 0.1807
+     - 2.0154
+     - 92.056, of which 89.271 on Metal3
+     - 0.1805
+   * - ``host_rdata[0]``
+     - south
+     - ``sg13g2_buf_1`` output
+     - 0
+     - 0.7086
+     - 3.166
+     - 0.0361
+   * - ``out_torque[15]``
+     - east
+     - ``sg13g2_buf_1`` output
+     - 0
+     - 0.7086
+     - 3.791
+     - 0.0722
+
+The figures are the base revision's from the views of the release 1.0 layout
+(runs/060), and the ECO revision has the same on these pins. Of the 103
+inputs, 33 (34 in ``srme_eco``) reach an antenna diode inside the block, and
+five (``in_angle[4:0]``) reach no cell, since the grid column and the 6-bit
+angle fraction use only ``in_angle[15:5]``. Every output is driven by an ``sg13g2_buf_1`` and reaches
+no gate inside the block.
+
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -269,16 +359,18 @@ What the views leave out
   check, because the ``func`` constraints take the hold relation off the raw
   reset pins.
 - No model is written at the typical corner.
-- The abstract has no antenna data, so nets that cross the block's edge can
-  break the antenna rule in the chip's GDS while the chip's own antenna check
-  passes. Put an ``sg13g2_antennanp`` beside each of the block's inputs and
-  beside each gate that its outputs drive, on the chip side.
-- The abstract blocks Metal1 to TopMetal1 over the whole block up to
-  3,398.85 um, where its shapes end. The supply pins are the eleven
-  ``VDD`` and eleven ``VSS`` TopMetal1 straps, each 2.2 um wide, inside that
-  obstruction, so reach them only by TopVia2 from your TopMetal2 grid.
-- The netlists contain every placed instance, fill cells and antenna diodes
-  included, which have no logic function.
+- The antenna data covers only the block's side of each net, and your wiring
+  joins it at the pin. Run your antenna check and repair with the abstract
+  loaded, so that they count the block's gates, diffusion and wiring on every
+  net that crosses the edge and place your own diodes where your wiring to a
+  block input needs them. No diode is needed beside the block otherwise. The metal and cut areas count the whole net on
+  each layer, also where a piece reaches the gate only through a higher layer
+  (the router's jumpers), so they are an upper bound.
+- The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
+  can route over the block only on TopMetal2. The signal pins lie on the
+  outline inside that obstruction. The supply pins are the eleven ``VDD`` and
+  eleven ``VSS`` TopMetal1 straps, each 2.2 um wide, also inside it, so reach
+  them only by TopVia2 from your TopMetal2 grid.
 - Each SPEF carries its corner's scale in the ``*C_UNIT`` header line (for
   example ``*C_UNIT 1.12 PF``), with the same values in each file. A reader that
   ignores a unit other than 1 sees the nominal capacitance. Resistance is
