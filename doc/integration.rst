@@ -545,8 +545,7 @@ argument, and the runs are described in the specification, section
 Verification. A run prints its progress and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason. The sign-off command writes its report and every
 tool's log under ``build/signoff/``. The ECO revision is checked in the same way
-with its own configuration ``signoff/srme_eco.toml``, which comes with the ECO
-and does not exist yet.
+with its own configuration ``signoff/srme_eco.toml``.
 
 The reference model writes the test cases in ``tests/cases/``. Run
 ``python3 model/make_cases.py`` to regenerate them after a change to the model.

@@ -108,6 +108,11 @@ database (about 12 minutes at 6 threads).
 | `make release` | `signoff run --release` on both revisions, after `make signoff` |
 | `make own-checks`, `make eco-own-checks` | the project's own checks on each revision's final database |
 
+Every stage of the flow runs at `NUM_THREADS` threads, 8 unless you set it.
+The placer and router give exactly the same layout only at the same thread
+count, and every release is built at 8, so `make signoff` as given rebuilds the
+released layout. With another count it builds a layout that was never released.
+
 Tools needed, all installed on the build machine: the `signoff` command (the
 project's sign-off, configured in `signoff/`), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK
