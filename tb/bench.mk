@@ -16,10 +16,13 @@ BENCH_BIN     := $(BENCH_DIR)/obj/srme_tb
 
 bench-build: $(BENCH_BIN)
 
+# Compile the C++ without optimization. Verilator inlines the transfer task and its checks at every call,
+# so the main initial block becomes one coroutine of about 390,000 lines, which takes g++ half an hour at
+# the default -Os and about a minute at -O0. The runs are slower but still take seconds each.
 $(BENCH_BIN): $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -DFUNCTIONAL -Wno-fatal --timescale 1ns/1ps \
-	  -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) -MAKEFLAGS OPT_FAST=-O0 \
 	  --top-module srme_tb --Mdir $(BENCH_DIR)/obj -o srme_tb \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }

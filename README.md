@@ -96,7 +96,7 @@ database (about 12 minutes at 6 threads).
 | command | what it does |
 |---|---|
 | `make test` | model checks, vector check, `signoff run --only lock,design,bench,mutants,coverage` |
-| `make bench` | the eleven bench runs in Verilator, without sign-off (its C++ build is slow, up to an hour) |
+| `make bench` | the eleven bench runs in Verilator, without sign-off (about 4 minutes at `BENCH_JOBS=4`, 3 of them for the build; runs/070) |
 | `make place` | synthesis, floorplan, SRAM column and pins, power grid, placement (`build/srme/`) |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
