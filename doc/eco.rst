@@ -363,8 +363,8 @@ difference.
      - of at most 300
 
 The total leaves almost no margin, and the repeaters and the moved cells are
-the least certain figures. The release run (runs/060) added 284 cells and moved
-or resized none, with the cone mapping and gate reuse described below. The count also assumes that the ECO script keeps
+the least certain figures. Releases 1.0 and 1.1 (runs/060, runs/080) each added
+284 cells and moved or resized none, with the cone mapping and gate reuse described below. The count also assumes that the ECO script keeps
 every base cell whose function does not change. A copy of whole fan-in cones
 would add far more: in the flow's synthesis of the whole ECO RTL, the cones of
 the changed registers (the snapshot, the conducting voltages, ``Vd`` and the

@@ -10,7 +10,7 @@ analog-output block, and everything else enters from the south.
 Outline and pins
 ----------------
 
-The die is 840.96 um wide and 3,363.84 um tall (2,828,856 um2), four times as
+The die is 840.96 um wide and 3,363.84 um tall (2,828,855 um2), four times as
 tall as wide, with a core of 820.80 by 3,337.74 um. The flow derives it from the
 synthesized area of the frozen netlist at 52% starting utilization, as the
 specification's Floorplan section shows. Both revisions have the same outline
@@ -206,8 +206,7 @@ Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from ``make views`` on the release 1.0 layout (runs/060) for the base
-revision, and they are read again after the next release run. The ECO
+from the views of release 1.1 (runs/080) for the base revision. The ECO
 revision's timing figures agree with them to within 1 ps, and its instance
 counts are given in parentheses.
 
@@ -216,13 +215,13 @@ counts are given in parentheses.
 
    * - view
      - checked against
-     - result for the release 1.0 layout
+     - result in release 1.1
    * - netlist
      - the database's ports, bit by bit, with their directions, and its
        instances of each master: in ``srme.v`` those that drive a signal, in
        ``srme_pg.v`` all
      - 257 port bits, and 259 with the supply pins, all match. ``srme.v`` has
-       44,317 instances (44,549) and ``srme_pg.v`` 142,116 (142,180), as the
+       44,315 instances (44,547) and ``srme_pg.v`` 142,112 (142,177), as the
        database has.
    * - abstract
      - the database's ports (name, direction, use and every shape), the die
@@ -278,41 +277,43 @@ base revision, model less flat. The ECO revision's agree to within 0.1 ps.
    * - ``func``
      - slow
      - -0.1 ps
-     - -3.7 ps (``host_req``)
-     - -0.8 ps
-     - -0.6 ps
+     - -3.5 ps (``host_req``)
+     - -0.9 ps
+     - -0.7 ps
    * - ``func``
      - typ
      - +0.0 ps
-     - -1.9 ps (``host_req``)
-     - -0.9 ps
+     - -1.8 ps (``host_req``)
+     - -0.8 ps
      - -0.7 ps
    * - ``func``
      - fast
-     - -0.0 ps
+     - +0.0 ps
      - -1.1 ps (``host_req``)
-     - -0.8 ps
      - -0.7 ps
+     - -0.6 ps
    * - ``shift``
      - slow
-     - +0.1 ps
-     - -3.7 ps (``host_req``)
-     - -0.8 ps
-     - -0.5 ps
-   * - ``shift``
-     - typ
-     - -0.0 ps
-     - -1.9 ps (``host_req``)
+     - -0.1 ps
+     - -3.5 ps (``host_req``)
      - -0.9 ps
      - -0.7 ps
    * - ``shift``
-     - fast
+     - typ
      - -0.0 ps
-     - -1.1 ps (``host_req``)
+     - -1.8 ps (``host_req``)
      - -0.8 ps
      - -0.6 ps
+   * - ``shift``
+     - fast
+     - +0.0 ps
+     - -1.1 ps (``host_req``)
+     - -0.7 ps
+     - -0.6 ps
 
-The check has failed on these inputs, which shaped the models:
+The check has failed on these inputs, which shaped the models. The first four
+were run on the release 1.0 layout.
+
 
 - A ``func`` model at slow with its setup and hold values taken from the write
   without derates failed at 184 figures, by up to -260.6 ps of setup and
@@ -398,8 +399,8 @@ puts on the port's net and the kit's cell LEF. It fails on a difference above
      - 3.791
      - 0.0722
 
-The figures are the base revision's from the views of the release 1.0 layout
-(runs/060), and the ECO revision has the same on these pins. Of the 103
+The figures are the base revision's from the views of release 1.1 (runs/080),
+and the ECO revision has the same on these pins. Of the 103
 inputs, 33 (34 in ``srme_eco``) reach an antenna diode inside the block, and
 five (``in_angle[4:0]``) reach no cell, since the grid column and the 6-bit
 angle fraction use only ``in_angle[15:5]``. Every output is driven by an ``sg13g2_buf_1`` and reaches
@@ -448,18 +449,19 @@ model gives that delay on each clock pin, without derates.
      - insertion delay, fast
      - pin capacitance, slow
    * - ``clk``
-     - 2.33 to 3.44 ns
-     - 1.43 to 2.13 ns
-     - 0.92 to 1.40 ns
-     - 77 fF
+     - 2.28 to 3.44 ns
+     - 1.41 to 2.15 ns
+     - 0.92 to 1.42 ns
+     - 78 fF
    * - ``host_clk``
      - 0.89 to 1.32 ns
-     - 0.58 to 0.84 ns
-     - 0.40 to 0.57 ns
-     - 178 fF
+     - 0.59 to 0.85 ns
+     - 0.41 to 0.57 ns
+     - 183 fF
 
-These are the base revision's figures, and the ECO revision's agree with them
-to within 12 ps.
+These are the base revision's figures from release 1.1 (runs/080), the
+earliest and latest of the rising and falling values. The ECO revision's agree
+with them to within 10 ps and 1 fF.
 
 A path from a port on one clock to the block's registers on the other crosses
 between asynchronous clocks. Bound it as the block's constraints do, with
@@ -476,9 +478,9 @@ out the driver's delay into the pin capacitance, which your timer adds. With
 that driver the model gives flat timing. Your timer computes any driver's
 delay into the pin capacitance as one lumped load, while the block's input net
 has resistance, so a weaker driver on a long input net makes the model
-differ from flat timing. The drive inputs have large pins (``in_gate`` and
-``in_angle`` up to 102 fF, ``in_vdc`` up to 64 fF at the slow corner), and so
-does ``scan_en`` in the ECO revision (357 fF). Drive them with a buffer at
+differ from flat timing. The drive inputs have large pins at the slow corner
+(``in_vdc`` up to 136 fF, ``in_gate`` and ``in_angle`` up to 103 fF), and so
+does ``scan_en`` in the ECO revision (353 fF). Drive them with a buffer at
 least as strong as ``sg13g2_buf_4``.
 
 Tie ``scan_en`` and ``test_mode`` to 0 in functional timing, as the ``func``

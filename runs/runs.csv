@@ -26,3 +26,5 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043,2026-12-25,dfd8eb3 srme3,place,0.000,0.000,-0.115,,,546281,chains 383 to 384 flops; ties 3392 to 1045
 050,2026-12-25,eco trial on the routed base,eco,0.325,0.000,0.075,0,0,584590,284 cells added 0 moved of 300; equiv frozen placement routing antenna slack electrical pass
 060,2026-12-25,ab14642,signoff,0.327,0.000,0.075,0,0,581107,release run; SIGNOFF PASS srme and srme_eco; ECO setup +0.325 hold +0.075 284 cells added
+070,2026-12-26,b406786,bench,,,,,,,make bench C++ at -O0; build 31 min to 3 min; sign-off bench mutants coverage unchanged
+080,2026-12-26,c0b48bf,signoff,0.308,0.000,0.074,0,0,581047,release 1.1 from a clean checkout; SIGNOFF PASS srme and srme_eco and release bars; views checked; layout differs from 1.0 at CTS mirroring

@@ -22,34 +22,34 @@ SPEF and SDC, written by `make views` (doc/integration.rst).
 The RTL was frozen at commit 2ec4f2f (runs/003) and changed once since, at
 d7be399, for design review R16 (runs/005). The base revision `srme` and the ECO
 revision `srme_eco` (the customer's functional ECO, run on the base's routed
-database by `flow/eco.tcl`) come from one `make signoff` at commit ab14642 in a
-build folder that began empty (its base stages were built at d700215 and reused
-by content, since their inputs are the same; runs/060). Each figure below is from that run unless
-a row names another.
+database by `flow/eco.tcl`) come from release 1.1: one `make signoff` at commit
+c0b48bf from a clean checkout, with an empty build folder and an empty `HOME`,
+then `make release` (runs/080). Each figure below is from that run unless a row
+names another.
 
 | target | specification | `srme` | `srme_eco` |
 |---|---|---|---|
-| model clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.26 ns | setup slack +0.327 ns (slow), +3.693 ns (fast) | +0.325 ns (slow), +3.692 ns (fast) |
-| hold | fast corner too, uncertainty 50 ps | +0.075 ns (fast), +0.221 ns (slow) | +0.075 ns (fast), +0.219 ns (slow) |
+| model clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.26 ns | setup slack +0.308 ns (slow), +3.690 ns (fast) | +0.310 ns (slow), +3.690 ns (fast) |
+| hold | fast corner too, uncertainty 50 ps | +0.074 ns (fast), +0.229 ns (slow) | +0.074 ns (fast), +0.226 ns (slow) |
 | step | 8 cycles, 14.375 million steps per second | 8 cycles, 14.376 million steps per second | 8 cycles, 14.376 million steps per second |
 | host clock | 50 MHz, asynchronous, 10 ns port budgets | sdc, constrained, exceptions and crossings checks pass | same |
-| drive input, model output | west 3.9 ns, east 3.5 ns | budgets met, port skew 0.270 ns | budgets met, port skew 0.266 ns |
-| scan shift | 25 MHz, full scan | setup +23.80 ns in `shift`; 8 chains, 383 or 384 flops on chains 0 to 6, 93 on chain 7 | setup +23.76 ns in `shift`; the 12 `Vd` flops join chain 2 (395 flops) |
-| clock tree | spread of `clk` at most 0.5 ns at slow (SRAMs' early clock aside) | 0.414 ns slow, 0.179 ns fast (`scripts/clock_report`) | 0.415 ns slow, 0.179 ns fast |
+| drive input, model output | west 3.9 ns, east 3.5 ns | budgets met, port skew 0.267 ns | budgets met, port skew 0.271 ns |
+| scan shift | 25 MHz, full scan | setup +23.75 ns in `shift`; 8 chains, 383 or 384 flops on chains 0 to 6, 93 on chain 7 | setup +23.69 ns in `shift`; the 12 `Vd` flops join chain 2 (395 flops) |
+| clock tree | spread of `clk` at most 0.5 ns at slow (SRAMs' early clock aside) | 0.405 ns slow, 0.177 ns fast (`scripts/clock_report`) | 0.413 ns slow, 0.181 ns fast |
 | size | about 31,000 cells planned; corrected to the measured size at FRAC_W = 6 | 40,068 synthesized cells (36,668 without 3,392 tie cells and 8 port buffers) | 40,236 synthesized cells (36,836 logic cells) |
 | SRAMs | twelve 512x32 | twelve, 956,638.8 um2 | unchanged (frozen) |
 | outline | four times as tall as wide from 52% starting utilization | die 840.96 x 3,363.84 um (2,828,855 um2), 52.07% starting, 56.1% routed | same outline (frozen) |
 | layers | Metal1 to TopMetal1, TopMetal2 is the chip's | nothing on TopMetal2 | same |
-| static IR drop | 3% per rail | 0.056% (0.67 mV), fed over the TopMetal1 pins | 0.056% (0.67 mV) |
-| power | | 17.67 mW on the workload (5.94 mW in the clock tree) | 17.77 mW on the workload |
+| static IR drop | 3% per rail | 0.055% (0.66 mV), fed over the TopMetal1 pins | 0.055% (0.66 mV) |
+| power | | 17.68 mW on the workload (5.95 mW in the clock tree) | 17.78 mW on the workload |
 | DRC, LVS, antennas | kit decks, no waiver | 0, 0, 0 | 0, 0, 0 |
 | ECO cells | at most 300 added or moved; clock tree and SRAMs frozen | | 284 added, 0 moved, 0 resized, 52 removed; `frozen` passes (ports, pins, pin order, outline, clock tree) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% in `make signoff` and 100% in `make release` | 96.7%, 100% |
 | coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | 98.7% lines, 96.7% branches |
 
 ## Status
 
-Both revisions are signed off: the release run (runs/060) ended with
+Both revisions are signed off: the release 1.1 run (runs/080) ended with
 `SIGNOFF PASS srme` and `SIGNOFF PASS srme_eco`, and every own check passed on
 both. `signoff/pending` is empty. `make release` (`signoff run --release`)
 then passed on both.
@@ -59,6 +59,19 @@ What is known and left as it is:
 - Mutant 11 (`u_host_port.finish` without its state term) survives on both
   revisions. It can only reload `host_rdata` with the value it already holds,
   so no access that the interface allows tells it apart.
+- Control mutant 97 (`port_capture` held at 1 in the capture enable of lane
+  C's even current bank) survived in the base's `make signoff` run, because the
+  command's analysis that sets such a mutant aside did not finish there. It was
+  set aside in `make release` and in release 1.0. It only reloads the capture
+  register from an SRAM output that still holds the last word read.
+- The layout does not repeat exactly from run to run. `optimize_mirroring` in
+  the clock tree stage decides the orientation of five clock buffers
+  differently between runs on the same inputs (runs/080), so release 1.1's GDS
+  and DEF differ from release 1.0's, and a rebuild can give either layout.
+  Both are signed off. The flow stages were left as they are in release 1.1.
+- The ECO revision's `scan_en` pin is 353 fF, because the ECO joins the new
+  `Vd` flops' scan enables to the port's net, which runs 1.5 mm north. The
+  chip must drive it with at least an `sg13g2_buf_4` (doc/integration.rst).
 - The ECO uses 284 of the 300 cells it may add or move. The copied cones are
   mapped again for fewest cells and dead gates of the old cones are reused in
   place (doc/eco.rst), without which the count would be over 300.
@@ -72,7 +85,15 @@ What is known and left as it is:
 The runs that led here are recorded in `runs/`: the outline at 52% (runs/040),
 the flow's timing on sign-off's parasitics (runs/041), the clock tree balanced
 by branch (runs/042), balanced scan chains and shared tie cells (runs/043), the
-ECO on the routed base (runs/050) and the release run (runs/060).
+ECO on the routed base (runs/050), release 1.0 (runs/060), the bench's build
+time (runs/070) and release 1.1 (runs/080).
+
+## Releases
+
+| release | design commit | signed off in | what changed |
+|---|---|---|---|
+| 1.0 | ab14642 | runs/060 | first release of `srme` and `srme_eco` |
+| 1.1 | c0b48bf | runs/080 | views for chip integration: antenna data and a whole-outline obstruction in the abstract, Liberty models for `func` and `shift` at slow, typical and fast with the block's OCV, a netlist without fill cells and diodes. Same RTL, constraints and flow. The layout was rebuilt and differs from 1.0's in five clock buffers' orientation and the routing that follows |
 
 Cell counts: sign-off's size check counts every standard cell of the
 synthesized netlist (40,068, SRAMs aside). The figure of 36,668 leaves out the
