@@ -105,10 +105,11 @@ and its DEF in the orientation of five clock buffers only (for example
 ``optimize_mirroring`` at the end of the clock tree stage decides these ties
 differently from run to run. The stage was run twice more by hand on release
 1.0's placed database, at 8 threads each: one run gave release 1.0's DEF and
-the other release 1.1's, so the same inputs give either layout. The installed
-OpenROAD predates the upstream change that makes ``optimize_mirroring``
-deterministic (OpenROAD pull request 10573). The development run and the
-release 1.0 run had happened to take the same branch.
+the other release 1.1's, so the same inputs give either layout. The OpenROAD
+project has a change titled "dpl: make optimize_mirroring deterministic" (pull
+request 10573). The installed build shows the behaviour, and which builds
+carry that change was not checked. The development run and the release 1.0
+run had happened to take the same branch.
 
 Global routing, repair and detailed routing then follow from the changed
 placement. Against release 1.0 the base has 2 fewer hold buffers (175
@@ -160,8 +161,10 @@ What was not done
 - The release was not repeated until the layout matched release 1.0's, and
   the clock tree stage was not changed, since this release changes no flow
   stage. Both layouts are signed off. A later change to the layout can make
-  the flow repeat by leaving out ``optimize_mirroring`` or by moving to an
-  OpenROAD that has the upstream change, and will then be a new layout.
+  the flow repeat by leaving out ``optimize_mirroring`` (also called in the
+  placement stage) or by moving to an OpenROAD that has the upstream change,
+  and will then be a new layout. Whether the later stages hold other such
+  ties was not tested.
 - The views of release 1.0's databases were written by the same commit and
   passed every view check as well (antenna recount of all 257 pins, timing
   models within 3.7 ps), but those databases are not part of this release.
