@@ -1,5 +1,5 @@
 diff --git a/tb/srme_tb.sv b/tb/srme_tb.sv
-index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273ddd32a23 100644
+index b73733598e062708912a33c1780fc82b21bba993..d7c0d7155cb08ec21ed7c811858ff608f53fd020 100644
 --- a/tb/srme_tb.sv
 +++ b/tb/srme_tb.sv
 @@ -13,7 +13,7 @@ module srme_tb;
@@ -98,7 +98,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
        if (!model_running_known) longest = 8;
        else if (!model_running) {shortest, longest} = {32'd7, 32'd8};
      end else if (address == AddrControl && write && !data[0]) begin
-@@ -717,7 +736,7 @@ module srme_tb;
+@@ -730,7 +749,7 @@ module srme_tb;
      expect_reg(AddrControl, 32'h0, what);
      expect_reg(AddrStatus, StatusHalted | StatusResetSeen, what);
      expect_reg(AddrStepCount, 32'h0, what);
@@ -107,7 +107,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      for (int phase = 0; phase < 3; phase++)
        for (int index = 0; index < 6; index++)
          expect_reg(phase_addr(phase, index), 32'h0, {what, " ", phase_name(phase, index)});
-@@ -870,6 +889,7 @@ module srme_tb;
+@@ -883,6 +902,7 @@ module srme_tb;
  
    logic [31:0] shadow_phase [3][6];
    logic [31:0] shadow_status;
@@ -115,7 +115,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
    logic [15:0] tracked_addr [$];
    logic [31:0] tracked_value [$];
  
-@@ -891,7 +911,7 @@ module srme_tb;
+@@ -904,7 +924,7 @@ module srme_tb;
      expect_reg(AddrControl, 32'h0, what);
      expect_reg(AddrStatus, shadow_status, what);
      expect_reg(AddrStepCount, 32'h0, what);
@@ -124,7 +124,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      for (int phase = 0; phase < 3; phase++)
        for (int index = 0; index < 6; index++) begin
          address = phase_addr(phase, index);
-@@ -922,6 +942,7 @@ module srme_tb;
+@@ -935,6 +955,7 @@ module srme_tb;
    endtask
  
    task automatic clear_shadow_phase();
@@ -132,7 +132,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      for (int phase = 0; phase < 3; phase++)
        for (int index = 0; index < 6; index++) shadow_phase[phase][index] = '0;
    endtask
-@@ -957,6 +978,15 @@ module srme_tb;
+@@ -970,6 +991,15 @@ module srme_tb;
      run_case(name);
    endtask
  
@@ -148,7 +148,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
    // Check the register map
    task automatic test_regmap();
      logic [31:0] value;
-@@ -988,11 +1018,23 @@ module srme_tb;
+@@ -1001,11 +1031,23 @@ module srme_tb;
      expect_reg(AddrControl, 32'h0, "control after phase writes");
      expect_reg(AddrStatus, StatusHalted | StatusResetSeen, "status after phase writes");
  
@@ -175,7 +175,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
  
      // Check control and status access types
      $display("  control and status");
-@@ -1034,7 +1076,8 @@ module srme_tb;
+@@ -1047,7 +1089,8 @@ module srme_tb;
        end
      expect_reg(phase_addr(0, 5), 32'h0, "current");
  
@@ -185,7 +185,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      $display("  accesses while running");
      drive_input({6'b111111, 16'hFFFF, 16'h1234});
      beat_in_run = 1'b0;
-@@ -1067,8 +1110,24 @@ module srme_tb;
+@@ -1080,8 +1123,24 @@ module srme_tb;
      read_reg(AddrStepCount, count);
      if (count <= previous) fail($sformatf("step count %0d did not advance from %0d while running", count, previous));
      write_reg(AddrStepCount, 32'h0);
@@ -212,7 +212,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      expect_reg(AddrStatus, 32'h0, "unmapped access sets no error");
  
      // Check that the space above the banks stays unmapped while running
-@@ -1095,6 +1154,7 @@ module srme_tb;
+@@ -1108,6 +1167,7 @@ module srme_tb;
        for (int index = 0; index < 6; index++)
          expect_reg(phase_addr(phase, index), 32'h0, {"after refused writes ", phase_name(phase, index)});
      foreach (tracked_addr[i]) expect_reg(tracked_addr[i], tracked_value[i], "bank after refused writes");
@@ -220,7 +220,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
  
      // Unmapped space reads 0 and ignores writes, including aliases of mapped addresses
      $display("  unmapped addresses");
-@@ -1127,6 +1187,7 @@ module srme_tb;
+@@ -1140,6 +1200,7 @@ module srme_tb;
      end
      expect_reg(AddrControl, 32'h0, "control after unmapped writes");
      expect_reg(AddrStatus, StatusHalted, "status after unmapped writes");
@@ -228,7 +228,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      for (int phase = 0; phase < 3; phase++)
        for (int index = 0; index < 6; index++)
          expect_reg(phase_addr(phase, index), 32'h0, {"after unmapped writes ", phase_name(phase, index)});
-@@ -1142,6 +1203,123 @@ module srme_tb;
+@@ -1155,6 +1216,123 @@ module srme_tb;
      return 1;
    endfunction
  
@@ -352,7 +352,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
    // Check a model reset alone
    task automatic test_reset_model();
      int host_cycles;
-@@ -1246,6 +1424,8 @@ module srme_tb;
+@@ -1259,6 +1437,8 @@ module srme_tb;
                     $sformatf("offset %0d second word", offset));
        end
      foreach (tracked_addr[i]) expect_reg(tracked_addr[i], tracked_value[i], "bank words after transfer resets");
@@ -361,7 +361,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
  
      // Reset in the middle of bank writes, then read back everything written
      $display("  reset during bank writes");
-@@ -1406,6 +1586,8 @@ module srme_tb;
+@@ -1419,6 +1599,8 @@ module srme_tb;
      write_reg(AddrStatus, StatusResetSeen);
      shadow_status = StatusHalted;
      load_shadow_phase();
@@ -370,7 +370,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      shadow_phase[0][5] = '0;
      shadow_phase[1][5] = '0;
      shadow_phase[2][5] = '0;
-@@ -1551,8 +1733,8 @@ module srme_tb;
+@@ -1564,8 +1746,8 @@ module srme_tb;
    task automatic test_start_order();
      int host_cycles;
      int clk_cycles;
@@ -381,7 +381,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
      logic [31:0] status;
      logic [31:0] data;
      logic [31:0] expected;
-@@ -1577,19 +1759,20 @@ module srme_tb;
+@@ -1590,19 +1772,20 @@ module srme_tb;
      addresses[3] = phase_addr(2, 3);
      addresses[4] = bank_addr(2, 7);
      addresses[5] = bank_addr(9, 300);
@@ -408,7 +408,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
              beat_in_run = 1'b0;
              beat_mode = BeatsFree;
            end
-@@ -1609,13 +1792,13 @@ module srme_tb;
+@@ -1622,13 +1805,13 @@ module srme_tb;
              write_reg(addresses[i], values[i]);
            end
            if (i == 0) clear_ack_ns = ack_seen_ns;
@@ -424,7 +424,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
              (reset_position(reset_ns, run_ack_ns) == 2 || status == (StatusHalted | StatusResetSeen))) begin
            if (status !== (StatusHalted | StatusResetSeen))
              fail($sformatf("reset after the run write was acknowledged: status 0x%08h", status));
-@@ -1640,8 +1823,9 @@ module srme_tb;
+@@ -1653,8 +1836,9 @@ module srme_tb;
            expect_reg(AddrControl, 32'h1, "control after an accepted run");
            accepted++;
            write_reg(AddrControl, 32'h0);
@@ -435,7 +435,7 @@ index 34a65b0fb8a8cf3dd54045e55abfb6306f89c42f..4dcb301d01bc654bcaa8a50e2f76a273
              expect_reg(addresses[i], expected, "load after an accepted run");
            end
          end
-@@ -1710,6 +1894,7 @@ module srme_tb;
+@@ -1723,6 +1907,7 @@ module srme_tb;
        "reset_host": test_reset_host();
        "reset_both": test_reset_both();
        "start_order": test_start_order();

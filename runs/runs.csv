@@ -28,3 +28,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 060,2026-12-25,ab14642,signoff,0.327,0.000,0.075,0,0,581107,release run; SIGNOFF PASS srme and srme_eco; ECO setup +0.325 hold +0.075 284 cells added
 070,2026-12-26,b406786,bench,,,,,,,make bench C++ at -O0; build 31 min to 3 min; sign-off bench mutants coverage unchanged
 080,2026-12-26,c0b48bf,signoff,0.308,0.000,0.074,0,0,581047,release 1.1 from a clean checkout; SIGNOFF PASS srme and srme_eco and release bars; views checked; layout differs from 1.0 at CTS mirroring
+081,2026-12-26,bench after 0fe6704,function,,,,,,,host_req held 0 to 2 cycles after ack and read data checked while host_ack high; branches 96.6 to 97.2%; mutants 96.7% control 100%; gatesim pass on release 1.1 netlists

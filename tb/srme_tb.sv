@@ -593,13 +593,26 @@ module srme_tb;
     rdata = host_rdata;
     acked = 1'b1;
     model_acknowledge(write, address, data, rdata);
+
+    // Hold the request for 0, 1 or 2 more host cycles in turn. A read's data must hold for as long as host_ack
+    // is high.
+    for (int held = 0; held < transfer_count % 3; held++) begin
+      @(negedge host_clk);
+      if (host_cut) break;
+      if (!write && host_rdata !== rdata)
+        fail($sformatf("host_rdata changed from 0x%08h to 0x%08h while host_ack was high after the read of 0x%04h",
+                       rdata, host_rdata, address));
+    end
     host_req = 1'b0;
 
-    // Wait for the acknowledge to fall
+    // Wait for the acknowledge to fall. A read's data must hold for as long as host_ack is high.
     waited = 0;
     forever begin
       @(negedge host_clk);
       if (host_cut || host_ack === 1'b0) break;
+      if (!write && host_rdata !== rdata)
+        fail($sformatf("host_rdata changed from 0x%08h to 0x%08h while host_ack was high after the read of 0x%04h",
+                       rdata, host_rdata, address));
       waited++;
       if (waited > ack_limit)
         fail($sformatf("host_ack stuck high after %s of 0x%04h", access_name(write), address));

@@ -44,8 +44,8 @@ names another.
 | power | | 17.68 mW on the workload (5.95 mW in the clock tree) | 17.78 mW on the workload |
 | DRC, LVS, antennas | kit decks, no waiver | 0, 0, 0 | 0, 0, 0 |
 | ECO cells | at most 300 added or moved; clock tree and SRAMs frozen | | 284 added, 0 moved, 0 resized, 52 removed; `frozen` passes (ports, pins, pin order, outline, clock tree) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% in `make signoff` and 100% in `make release` | 96.7%, 100% |
-| coverage | 90% of lines and branches | 98.6% lines, 96.6% branches | 98.7% lines, 96.7% branches |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% in `make signoff` and 100% in `make release`; 96.7%, 100% with the bench of runs/081 | 96.7%, 100% |
+| coverage | 90% of lines and branches | 98.6% lines, 96.6% branches; 97.2% branches with the bench of runs/081 | 98.7% lines, 96.7% branches; 97.2% branches with the bench of runs/081 |
 
 ## Status
 
@@ -58,7 +58,11 @@ What is known and left as it is:
 
 - Mutant 11 (`u_host_port.finish` without its state term) survives on both
   revisions. It can only reload `host_rdata` with the value it already holds,
-  so no access that the interface allows tells it apart.
+  so no access that the interface allows tells it apart. Since release 1.1
+  the bench holds `host_req` up to two more cycles after an acknowledge and
+  checks that a read's `host_rdata` holds while `host_ack` is high
+  (runs/081); the mutant survives that too. Its equivalence is argued from
+  the RTL, not proved.
 - Control mutant 97 (`port_capture` held at 1 in the capture enable of lane
   C's even current bank) survived in the base's `make signoff` run, because the
   command's analysis that sets such a mutant aside did not finish there. It was
@@ -86,7 +90,8 @@ The runs that led here are recorded in `runs/`: the outline at 52% (runs/040),
 the flow's timing on sign-off's parasitics (runs/041), the clock tree balanced
 by branch (runs/042), balanced scan chains and shared tie cells (runs/043), the
 ECO on the routed base (runs/050), release 1.0 (runs/060), the bench's build
-time (runs/070) and release 1.1 (runs/080).
+time (runs/070), release 1.1 (runs/080) and the bench's check of read data
+held through the acknowledge (runs/081).
 
 ## Releases
 
