@@ -68,3 +68,6 @@ the value that the host already holds, now checked over up to three host
 cycles; at any other time ``host_rdata`` is undefined by the interface. This
 is an argument from the RTL, not a proof: no formal equivalence check of the
 mutant was run.
+
+``.ci/run`` on a clean clone of the commit that added this record (f569f61),
+with an empty ``HOME`` at 8 threads, passed in 13 minutes 44 seconds.

@@ -117,7 +117,8 @@ compares the committed vectors with the generator, and runs the installed
 `signoff` command on the bench, its mutants and coverage. `.ci/run` runs it,
 then the ECO revision's patches, model and bench, the flow through placement
 with its checks, the floorplan check and `signoff run --early` on the placed
-database (about 12 minutes at 8 threads).
+database (about 14 minutes at 8 threads, measured on a clean clone of the
+commit that added runs/081).
 
 | command | what it does |
 |---|---|
