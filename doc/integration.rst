@@ -100,9 +100,9 @@ approved, and both are delivered. ``make views`` builds the same set of views
 for a revision from its routed database and stream (``final.odb`` and
 ``final.gds``) and checks them. It does not run the flow, so build the revision
 with ``make final`` first. It runs 24 OpenROAD timing sessions, most of them
-side by side, and takes about two and a half minutes a revision with three
-sessions at two threads each (``-j3 NUM_THREADS=2``). ``make signoff`` runs
-four at a time.
+side by side. With four sessions at a time at two threads each
+(``-j4 NUM_THREADS=2``, as in the commands below and in ``make signoff``), it
+took about two minutes a revision in the release 1.1 run (runs/080).
 
 .. code-block:: sh
 

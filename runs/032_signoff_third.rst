@@ -23,23 +23,23 @@ passed, and the rows are gone. One item is open:
 
 Every project check passed.
 
-==============================  ==================  ==================  ==================
-figure                          first run (030)     second run (031)    this run
-==============================  ==================  ==================  ==================
-setup slack, slow (ns)          +0.414              +0.483              +0.403
-hold slack, worst (ns)          -0.090              -0.043              -0.034
-setup slack, fast / shift (ns)  +3.646 / +23.486                        +3.683 / +23.771
-clock latency, skew (ns)        2.825, 1.172                            2.848, 1.001
-clock pin slew, typical (ps)    160.7                                   99.1
-static IR drop                  0.076%                                  0.064% (0.76 mV)
-power (mW)                      15.89               15.93               15.94
-logic cells                     36,496                                  36,668
-cell area (um2)                 591,523             595,339             597,578
-utilization                     54.9%                                   55.1%
-router / DRC / LVS faults       0 / 216,036 / 317,082  0 / 0 / 0        0 / 0 / 0
-antenna nets                    26                  0                   0
-mutants, control mutants        93.3%, 95%                              93.3%, 100%
-coverage lines / branches       98.6% / 96.6%                           98.6% / 96.6%
-==============================  ==================  ==================  ==================
+==============================  =====================  ==================  ==================
+figure                          first run (030)        second run (031)    this run
+==============================  =====================  ==================  ==================
+setup slack, slow (ns)          +0.414                 +0.483              +0.403
+hold slack, worst (ns)          -0.090                 -0.043              -0.034
+setup slack, fast / shift (ns)  +3.646 / +23.486                           +3.683 / +23.771
+clock latency, skew (ns)        2.825, 1.172                               2.848, 1.001
+clock pin slew, typical (ps)    160.7                                      99.1
+static IR drop                  0.076%                                     0.064% (0.76 mV)
+power (mW)                      15.89                  15.93               15.94
+logic cells                     36,496                                     36,668
+cell area (um2)                 591,523                595,339             597,578
+utilization                     54.9%                                      55.1%
+router / DRC / LVS faults       0 / 216,036 / 317,082  0 / 0 / 0           0 / 0 / 0
+antenna nets                    26                     0                   0
+mutants, control mutants        93.3%, 95%                                 93.3%, 100%
+coverage lines / branches       98.6% / 96.6%                              98.6% / 96.6%
+==============================  =====================  ==================  ==================
 
 ``runs/signoff.csv`` holds this run's figures.

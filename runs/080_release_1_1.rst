@@ -79,14 +79,14 @@ of the GDS once more with the dates of its library and cell headers set to
 zero (``scripts/layout_digest``). The release 1.0 files were hashed the same
 way from the build folder of runs/060.
 
-===========  ====  ====================  ====================
-revision     file  release 1.0           release 1.1
-===========  ====  ====================  ====================
-``srme``     GDS   ``c2836f23...``       ``17f51101...``
-``srme``     DEF   ``40a18264...``       ``57f6f22d...``
-``srme_eco`` GDS   ``545971bf...``       ``300e67f2...``
-``srme_eco`` DEF   ``eb60adcd...``       ``0196c235...``
-===========  ====  ====================  ====================
+============  ====  ====================  ====================
+revision      file  release 1.0           release 1.1
+============  ====  ====================  ====================
+``srme``      GDS   ``c2836f23...``       ``17f51101...``
+``srme``      DEF   ``40a18264...``       ``57f6f22d...``
+``srme_eco``  GDS   ``545971bf...``       ``300e67f2...``
+``srme_eco``  DEF   ``eb60adcd...``       ``0196c235...``
+============  ====  ====================  ====================
 
 The GDS digests are those without dates. The full digests are in
 ``080_release_1_1.txt``. The files differ, so release 1.1 is not release
