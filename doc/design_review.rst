@@ -7,9 +7,11 @@ below is a failing case that the review could show, with the fix now in the
 specification and the test or run that covers it. R1 to R12 come from that
 review, R13 to R15 from a second reading of the plan, R16 to R19 from a
 review of the restructured voltage path against the ECO revision, and R20 to
-R30 from an independent review of the ECO plan, and R31 to R41 from a review
+R30 from an independent review of the ECO plan, R31 to R41 from a review
 of the clock tree's delay plan (specification, section Clock tree) held with
-the specification alone. Later work that changes the architecture is reviewed
+the specification alone, and R42 to R53 from a review of the spare cell pool
+and the metal-only ECO (specification, sections Spare cells and ECO revision
+(srme_eco)), held with the requirements, the specification and the ECO plan. Later work that changes the architecture is reviewed
 in the same way and adds rows here.
 
 .. list-table::
@@ -353,3 +355,114 @@ in the same way and adds rows here.
      - The rise and fall delays of a delay cell differ by about 0.03 ns, and a
        chain holds at most two of each kind.
      - none beyond sign-off's timing checks
+   * - R42
+     - The pool's types come from a mapping for fewest cells on drive-1 cells
+       that the ECO cannot size or move, so the ECO's paths into the snapshot
+       and the conducting voltage may miss setup where the ECO plan's
+       estimates assumed free sizing and placement.
+     - high
+     - The mapping stays on cell count, since a spare cannot be sized. The
+       whole metal-only ECO is run on the routed base with the pool before the
+       base is released, and the pool is resized if it misses.
+     - the ECO runs on the pool (runs/085), the ECO revision's timing check
+       in release 1.3 (runs/086)
+   * - R43
+     - ``placement`` and ``base_layers`` compare database cells, while the
+       claim is about the masks. The old ECO script still placed, filled and
+       repaired antennas with new cells.
+     - high
+     - The ECO script places, fills and inserts nothing and stops on any
+       added, moved, resized or removed cell, fill and diodes included.
+       ``scripts/gds_layers`` compares both GDS files layer by layer and
+       fails if a layer below Metal1, ``Cont`` included, differs. The flow
+       writes no density fill.
+     - ``[frozen]`` of ``srme_eco`` and ``scripts/gds_layers`` in release
+       1.3 (runs/086); the script fails on release 1.2's pair of layouts
+   * - R44
+     - The pool was twice the change only in total. Per region the plan gave
+       lane B's voltage selection 1.5 times and the read-back register 1.3
+       times the cells that release 1.2's ECO placed there.
+     - high
+     - Region shares now give each region about twice release 1.2's cells
+       there, and lanes A and C about 40 gates each. Types stay in the pool's
+       proportions in every region, since lane B's voltage selection and the
+       snapshot lie about 150 um apart and draw on each other.
+     - the ECO runs' pool report of what was used and left by region and
+       the distance of each spare taken (runs/085)
+   * - R45
+     - Wire buffers between lanes were spread thinly over the whole column.
+     - medium
+     - Buffer shares lean to lanes A and C. The voltage selections of the
+       three lanes were found within about 300 um of each other after global
+       placement (lane A at 980 um, lanes B and C at about 1,270 um), and
+       release 1.2's ECO needed no wire buffer.
+     - sign-off's slew, capacitance and fanout checks and the setup slack into
+       the conducting voltages on the ECO revision (runs/085, runs/086)
+   * - R46
+     - A spare flop is wider than the 9.6 um lattice pitch, and the spares
+       are fixed at centres from a placement that did not hold them.
+     - medium
+     - A wide cell claims every lattice place that it covers. No incremental
+       global placement: legalization around the pool was measured instead.
+     - the placement check of the flow and CI's floorplan check; the
+       legalizer's displacement in runs/085
+   * - R47
+     - Base equivalence meets 24 registers that the synthesized netlist lacks,
+       the ECO's ``Vd`` flops carry spare names, and LVS meets open outputs
+       and unconnected diodes.
+     - medium
+     - None in the plan beyond stating them: the sign-off's equivalence,
+       structure and LVS checks decide.
+     - sign-off of both revisions in release 1.3 (runs/086)
+   * - R48
+     - Repair picks a cell type, size and place, and the script substitutes a
+       spare that may differ in all three.
+     - medium
+     - Repair is barred from every type but the pool's buffers and delay
+       cell, and a spare is taken only within 160 um of the place asked for.
+       The layout is extracted and timed after the substitution, and
+       sign-off times it again.
+     - the ECO script's timing report and the ECO revision's timing check
+       (runs/085, runs/086)
+   * - R49
+     - The ECO's nets must reach spares inside a routed base, and the pool's
+       tie nets take Metal1 and Metal2 tracks among them.
+     - medium
+     - None beyond the lattice's spacing. The ECO's routing is judged by the
+       router's markers and sign-off's DRC.
+     - the ECO script's DRC marker count, sign-off's DRC (runs/085,
+       runs/086)
+   * - R50
+     - Antenna protection relied on diodes of unstated place and on the
+       flow's diode insertion, which adds cells.
+     - medium
+     - Spare diodes sit mostly with lanes A and C and the column. A pin that
+       still breaks the rule after routing gets a free spare diode within 40
+       um, and the ECO fails otherwise.
+     - sign-off's antenna check on the ECO revision (runs/086)
+   * - R51
+     - The ECO plan, the clock tree section and ``scripts/check_clock_slots``
+       still described cells added, free clock slots and a ``[frozen]``
+       exception for the new flops.
+     - medium
+     - The ECO plan and the clock tree section describe the spare flops.
+       ``scripts/check_clock_slots`` now counts unused spare flops on
+       ungated lane-B leaves (24 needed in the base), and ``[frozen]`` has no
+       exception.
+     - ``scripts/check_clock_slots`` on the routed base, which fails on
+       release 1.2's base without a pool
+   * - R52
+     - The pool cannot serve a change that needs a ``host_clk`` register, a
+       gated register or a register outside lane B.
+     - low
+     - The specification states the pool's limits.
+     - none
+   * - R53
+     - The three spare flop leaves each take their own balancing delay, and
+       no figure was given for their clock power or for the ECO's power
+       against the base's.
+     - low
+     - None to the tree: the leaves stay as the flow balances them. The clock
+       power split and the power check give both figures.
+     - ``scripts/clock_power`` and sign-off's power check on both revisions
+       (runs/086)

@@ -12,10 +12,11 @@ specification, section ECO revision (srme_eco).
 
 The base revision ``srme`` is frozen, and its RTL, testbench, model and scripts
 stay as they are, so that make rebuilds its database. The ECO revision is built
-by a script on the routed base database. Its source changes are patches in
+by a script on the routed base database, in metal and vias only, from the spare
+cell pool that the base carries (specification, section Spare cells). No cell
+is added, moved, resized or removed, fill included, so both revisions share
+every layer up to and including the contacts. Its source changes are patches in
 ``eco/`` that make applies to a copy of the base sources in ``build/eco/src``.
-At most 300 cells may be added, moved or resized, and the clock tree and the
-SRAM placement do not change.
 
 Voltage path
 ------------
@@ -120,8 +121,8 @@ conducting voltage and ``voltage`` of each lane already have 18 distinct flops
      - ECO revision
    * - ``Vd`` (``drop``)
      - 12
-     - New. Scan flops with asynchronous model reset on ungated clock leaves in
-       lane B, loaded through a 2:1 mux.
+     - New. Twelve of the base's spare scan flops, with asynchronous model
+       reset on ungated clock leaves in lane B, loaded through a 2:1 mux.
    * - ``-Vdc`` snapshot (``negative_vdc``)
      - 17
      - Same flops, bits 16:1 loaded with ``-(Vdc + Vd)``. Bit 0 is shared with
@@ -137,7 +138,9 @@ conducting voltage and ``voltage`` of each lane already have 18 distinct flops
      - Unchanged.
 
 The ECO script pairs the registers of the base netlist with those of the
-synthesized ECO netlist by name. The flow's synthesis of the patched RTL keeps
+synthesized ECO netlist by name. The layout keeps the spare flops' names, so
+``drop[n]`` of the synthesized netlist is ``spare_flop_m`` of the layout, with
+m = 8 * (n / 4) + n % 4. The flow's synthesis of the patched RTL keeps
 the name of every base flop and adds exactly the 12 flops ``drop[0]`` to
 ``drop[11]``. This was checked by synthesizing ``build/eco/src/rtl`` with the
 flow's synthesis and comparing the flop names with the base netlist. It is the
@@ -150,44 +153,39 @@ Clock leaves
 
 ``Vd`` is written while the engine is halted, when every stage clock gate is
 closed, so its flops must sit on ungated leaves (design review, R8). The base
-clock tree builds three such leaves for them in lane B under the lane-B tap,
-beside lane B's voltage selection. Each is driven by an ``sg13g2_buf_4`` and
-has 4 sinks, which leaves 4 of the kit's 8 fanout slots free on each (run record
-Routed block and GDS). The ``Vd`` flops fill those slots and bring each leaf to
-exactly 8.
+clock tree hangs the 24 spare flops on three ungated leaves of eight in lane B,
+under lane B's tap and above lane B's voltage selection. The ECO takes the
+first four spare flops of each leaf and connects only their data inputs and
+outputs, so no clock net changes.
 
 .. list-table::
    :header-rows: 1
 
    * - leaf net
      - leaf buffer
+     - spare flops
      - ``Vd`` bits
    * - ``clk_leaf_b_0``
      - ``clk_leaf_buffer_b_0``
-     - 3:0
+     - ``spare_flop_0`` to ``spare_flop_7``
+     - 3:0 on ``spare_flop_0`` to ``spare_flop_3``
    * - ``clk_leaf_b_1``
      - ``clk_leaf_buffer_b_1``
-     - 7:4
+     - ``spare_flop_8`` to ``spare_flop_15``
+     - 7:4 on ``spare_flop_8`` to ``spare_flop_11``
    * - ``clk_leaf_b_2``
      - ``clk_leaf_buffer_b_2``
-     - 11:8
-
-The ECO script connects no other sink to these leaves and adds no clock buffer.
-Each of the three leaves gains four clock pins and the wire to them, so its
-delay and slew change. They are timed again on the ECO layout, together with
-the skew against the other lane-B leaves, by the ECO revision's sign-off.
+     - ``spare_flop_16`` to ``spare_flop_23``
+     - 11:8 on ``spare_flop_16`` to ``spare_flop_19``
 
 Scan chain
 ~~~~~~~~~~
 
-The twelve ``Vd`` flops join the chain that holds most of the existing sinks of
-the three leaves on the routed base. On the balanced chains of the final base
-that is chain 2 (11 of the 12 sinks, the twelfth on chain 3). They are linked as
-one run, ordered by location, after the nearest flop of that chain, so the
-chain grows by 12 flops and still ends at its own ``scan_out``. The ECO script
-reads the chains from the database and checks afterwards that every chain
-still runs from its ``scan_in`` to its ``scan_out``. The scan shift simulation
-of the ECO revision shifts every chain of the ECO layout.
+The spare flops are stitched into the chains with every other flop of the base,
+so the ``Vd`` flops are on the chains already and the ECO changes no scan link
+and no ``scan_en`` load. The ECO script walks every chain from its ``scan_in``
+to its ``scan_out`` afterwards and checks that every scan flop is on one. The
+scan shift simulation of the ECO revision shifts every chain of the ECO layout.
 
 Timing budget
 -------------
@@ -301,77 +299,17 @@ The flux update needs no wider datapath. ``KV * v - KR * i`` is at least
 -65,535 * 69,630 - 65,535 * 32,767 = -6,710,587,395, which fits in 34 bits,
 and its rounded quotient -102,395 fits in 18 bits, as in the base.
 
-Cell estimate
--------------
+Spare cells used
+----------------
 
-Every cell that the ECO script adds, moves or resizes counts against the limit
-of 300. Removed cells do not count. The ECO script reports the three counts on
-the ECO layout, and the ECO revision's sign-off reports them among its
-``[frozen]`` figures.
-
-The logic figures come from synthesizing each changed module alone, base and
-ECO, with the flow's synthesis settings and cell mapping, and taking the
-difference.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 12 38
-
-   * - group
-     - cells
-     - basis
-   * - ``Vd`` flops
-     - 12
-     - ``sg13g2_dfrbpq_1``, made scan flops by the ECO script
-   * - load-enable muxes and write decode
-     - 21
-     - one 2:1 choice per bit and the select-6 decode
-   * - negation ``-Vd``
-     - 30
-     - 13 bits, mapped for delay
-   * - ``Vdc + Vd`` and its negation
-     - 81
-     - 128 cells in place of the base negation's 47, mapped for delay (the
-       independent estimate was 65 to 69)
-   * - lane choice, OR on bit 17, three lanes
-     - 42
-     - 14 per lane
-   * - xor on bit 0, read-back in lane B, address decode
-     - 17
-     - 1, 12 and about 4
-   * - logic
-     - 203
-     -
-   * - fanout buffers
-     - about 12
-     - model reset, ``scan_en`` and the write strobe to 12 loads each (one
-       each), the choice select of each lane (one each), the ``-Vd`` sign bit
-       to 18 loads (three)
-   * - repeaters
-     - about 42
-     - 14 new nets to lanes A and C (13 of ``-Vd`` and bit 0 of the off
-       voltage), about 3 buffers each
-   * - hold repair
-     - about 10
-     -
-   * - moved and resized cells
-     - about 30
-     - the base keeps 15% free area around each voltage selection and the
-       snapshot
-   * - total
-     - about 297
-     - of at most 300
-
-The total leaves almost no margin, and the repeaters and the moved cells are
-the least certain figures. Releases 1.0 and 1.1 (runs/060, runs/080) each added
-284 cells and moved or resized none, with the cone mapping and gate reuse described below. The count also assumes that the ECO script keeps
-every base cell whose function does not change. A copy of whole fan-in cones
-would add far more: in the flow's synthesis of the whole ECO RTL, the cones of
-the changed registers (the snapshot, the conducting voltages, ``Vd`` and the
-access unit's state, done, error and lane-bus flops) hold 479 cells, against
-242 in the same cones of the base netlist, before any buffer. The ECO script
-must therefore replace only the cells whose function changes, and keep the
-rest of each cone in place.
+The ECO adds, moves, resizes and removes no cell. Its gates, buffers and delay
+cells come from the spare cell pool of the base (specification, section Spare
+cells) and from gates of the old cones that the change leaves without loads.
+The pool was sized from this change: the mapping of its cones onto the pool's
+14 logic types gives 338 gates and 12 flops, and the pool holds twice the
+gates of each type that the change needs in each region. The ECO script
+reports what it took and what is left, by type and by region, in
+``reports/eco_pool.txt``, and the run records give the figures.
 
 ECO netlist, equivalence and views
 ----------------------------------
@@ -379,33 +317,47 @@ ECO netlist, equivalence and views
 The ECO netlist comes from synthesizing ``build/eco/src/rtl`` with the flow's
 own synthesis (``make eco_synth``). ``flow/eco_cones.py`` pairs the registers of
 the base and ECO netlists by name, finds every register and clock-gate input
-whose fan-in cone differs (94 in all, with the 12 new flops), and writes the
-database edits. Two steps keep the edit within the cell limit, because a gate
-for gate copy of the changed cones came to 407 gates and 12 flops:
+whose fan-in cone differs (94 in all, with the 12 new flops), and maps the
+changed cones again with ABC for the fewest cells onto the logic types of the
+layout's spare pool. Every mapping is proved equal to the synthesized cone with
+ABC's ``cec`` before it is used.
 
-* Each copied cone is mapped again by ABC for the fewest cells (407 gates down
-  to 329), and every result is proved equal to the synthesized cone with
-  ABC's ``cec`` before it is used.
-* A gate of an old cone that the change leaves without loads is rewired in
-  place where a new gate of the same function lies within 80 um, instead of
-  adding a cell. Such a gate keeps its name and place. The other dead gates
-  are removed.
+``flow/eco.tcl`` then reads the routed base database and works as follows:
 
-``flow/eco.tcl`` then reads the routed base database with every cell locked,
-applies the edits, hangs the ``Vd`` flops on their leaves and chain, places
-only the new cells, repairs timing on sign-off's parasitics with the reserve
-held on ``voltage`` (the conducting voltage's reserve is the ECO's to spend),
-routes the changed nets again, repairs antennas, fills, extracts each corner
-and counts the cells added, moved, resized and removed. It stops if more than
-300 cells are added and moved, or if a clock-tree cell or an SRAM moves. The
-run record ECO on the routed base gives the figures. Equivalence compares the
-ECO's final netlist with the synthesized ECO netlist, and the RTL check
-compares it with the patched RTL.
+* Each new gate is made as a scratch cell and placed where the cells that
+  drive its inputs and load its outputs pull it. Its connections are then
+  handed to the nearest free spare of its function, or to a gate of an old
+  cone that has lost every load, whose output net is otherwise empty, within
+  80 um. The spares' reach widens in steps (40 to 640 um), and the gates
+  still unplaced are placed again after each step. The scratch cells are
+  removed, and the ECO stops if a gate finds no spare.
+* Gates of the old cones that lose every load and are not reused stay in
+  place, connected at their inputs.
+* Each new register takes a spare flop on the ungated lane-B leaves. Its
+  clock, reset, scan enable and scan link are the base's, and the script
+  checks that its reset is the reset tree that the ECO netlist gives it.
+* New loads of base nets move to the nearest net of the net's buffer tree
+  with a free fanout slot.
+* The changed nets are routed again, the layout is extracted and timed, and
+  then slew, capacitance, fanout and hold are repaired on the changed nets
+  with every other net held and only the pool's buffer and delay cell types
+  allowed. Each buffer or delay cell that the repair asks for is handed to
+  the nearest free spare of its kind within 160 um, and a cell that the
+  repair resized is given its own master back.
+* A pin that still breaks the antenna rule after routing gets a free spare
+  diode within 40 um.
+* The script counts cells added, moved, resized and removed against the
+  base, fill and diodes included, and stops if any count is not zero.
+
+Equivalence compares the ECO's final netlist with the synthesized ECO netlist,
+and the RTL check compares it with the patched RTL. The ``[frozen]`` table of
+``signoff/srme_eco.toml`` holds the ports, pins, pin order, outline and clock
+tree to the base, and, with ``placement`` and ``base_layers``, every cell and
+its place, fill included. ``scripts/gds_layers`` compares the two revisions'
+GDS files layer by layer and fails if a layer below Metal1 differs.
 
 The hand-off views of ``srme_eco`` (GDS, LEF, Liberty, netlist, SPEF and SDC)
-are made by ``make views`` from the ECO layout, as for the base. The
-``[frozen]`` table of ``signoff/srme_eco.toml`` holds the ports, pins, pin
-order, outline and clock tree to the base, the new ``Vd`` flops excepted.
+are made by ``make views`` from the ECO layout, as for the base.
 
 Reference model, cases and testbench
 ------------------------------------

@@ -65,33 +65,17 @@ foreach iterm [$clock_net getITerms] {
 }
 dict for {region iterms} $loads { puts "cts: clk region $region has [llength $iterms] direct loads" }
 
-# Reserve three lane-B leaves of at most four ungated flops each, beside the voltage selection, for the ECO flops
-set anchor_x 0
-set anchor_y 0
-set count 0
+# Hang the spare flops beside lane B's voltage selection on three ungated leaves of eight, for the ECO's registers
+set spare_pins {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {![string match u_lane_b.u_voltage_select.voltage* [$inst getName]]} continue
-  lassign [center $inst] x y
-  incr anchor_x $x
-  incr anchor_y $y
-  incr count
+  if {[regexp {^spare_flop_([0-9]+)$} [$inst getName] -> index]} { dict set spare_flops $index $inst }
 }
-set anchor_x [expr {$anchor_x / $count}]
-set anchor_y [expr {$anchor_y / $count}]
-set ranked {}
-foreach iterm [dict get $loads b] {
-  set inst [$iterm getInst]
-  if {![is_flop $inst]} continue
-  lassign [center $inst] x y
-  lappend ranked [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $iterm]
-}
-set ranked [lsort -integer -index 0 $ranked]
+foreach index [lsort -integer [dict keys $spare_flops]] { lappend spare_pins [[dict get $spare_flops $index] findITerm CLK] }
+if {[llength $spare_pins] != 24} { error "cts: [llength $spare_pins] spare flops, 24 expected" }
 set eco_leaves {}
-set leaf_pins [lmap entry [lrange $ranked 0 11] {lindex $entry 1}]
-if {[llength $leaf_pins] < 3} { error "cts: lane B holds only [llength $leaf_pins] ungated flops" }
-set per_leaf [expr {int(ceil([llength $leaf_pins] / 3.0))}]
 for {set leaf 0} {$leaf < 3} {incr leaf} {
-  set pins [lrange $leaf_pins [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+  set pins [lrange $spare_pins [expr {$leaf * 8}] [expr {$leaf * 8 + 7}]]
   set net [odb::dbNet_create $block "clk_leaf_b_$leaf"]
   $net setSigType CLOCK
   set x 0
@@ -104,9 +88,11 @@ for {set leaf 0} {$leaf < 3} {incr leaf} {
     incr y $py
   }
   lappend eco_leaves [list $net [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-  puts "cts: leaf clk_leaf_b_$leaf keeps [expr {8 - [llength $pins]}] of 8 slots free for the ECO"
+  puts "cts: leaf clk_leaf_b_$leaf holds spare flops [join [lmap pin $pins {[$pin getInst] getName}]]"
 }
-foreach pin $leaf_pins { dict set loads b [lsearch -all -inline -not -exact [dict get $loads b] $pin] }
+foreach pin $spare_pins {
+  dict for {region iterms} $loads { dict set loads $region [lsearch -all -inline -not -exact $iterms $pin] }
+}
 
 # Lay the trunk up the logic column to the middle between the south region's loads and lane C's, and split it
 # there into a northern branch to lanes B and C and a southern branch back down to lane A and the south region.

@@ -34,7 +34,7 @@ $(ECO_STAMPS)/cones: $(ECO_BASE)/1_synth.v $(ECO_BASE)/final.odb eco_synth FORCE
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_STAMPS)/cones
 	@mkdir -p $(ECO_REPORTS)
 	python3 $(FLOW_DIR)/eco_cones.py --base $(ECO_BASE)/1_synth.v --eco $(ECO_BUILD)/1_synth.v --layout $(ECO_BASE)/final.v \
-	  --liberty $(LIB_SLOW) $(SRAM_LIB_SLOW) --work $(ECO_BUILD)/objects --report $(ECO_REPORTS)/eco_cones.txt --area-map --out $@.tmp
+	  --liberty $(LIB_SLOW) $(SRAM_LIB_SLOW) --work $(ECO_BUILD)/objects --report $(ECO_REPORTS)/eco_cones.txt --area-map --spares spare_ --out $@.tmp
 	@mv $@.tmp $@
 
 # Edit, place, route and repair the base database

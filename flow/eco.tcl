@@ -1,4 +1,4 @@
-# ECO on the routed base
+# Metal-only ECO on the routed base
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/antennas.tcl
 source $::env(FLOW_DIR)/extract.tcl
@@ -27,7 +27,6 @@ proc net_connections {} {
 proc cell_places {} {
   set result {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
     dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $result
@@ -46,34 +45,56 @@ foreach inst [$block getInsts] {
 }
 puts "eco: base holds [dict size $base_places] cells, [dict size $frozen] of them clock tree cells and SRAMs"
 
-# Lock every placed cell, so that only the ECO's cells move. Cells are kept by name, because the sweep below
-# destroys some, and a stale handle corrupts the database.
-proc unlock {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+# Find the free spares: every input on a spare tie and no output connected. The ECO may rewire any spare.
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isOutputSignal] || ![string match spare_tie_net_* [$net getName]]} { return 0 }
   }
+  return 1
 }
-remove_fillers
-set locked {}
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set spares {}
+set spare_flops {}
+set pool {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^spare_flop_([0-9]+)$} $name -> index]} {
+    dict set spare_flops $index $inst
+    dict incr pool $master
+    continue
   }
+  if {![string match spare_* $name] || [string match spare_tie_* $name]} continue
+  dict incr pool $master
+  if {[spare_is_free $inst]} { dict set spares $name $master }
 }
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+puts "eco: pool of [tcl::mathop::+ {*}[dict values $pool]] spares, [dict size $spares] free gates, buffers, delay cells and diodes, [dict size $spare_flops] flops"
+if {![dict size $spares] || [dict size $spare_flops] != 24} { error "eco: the base layout holds no spare pool" }
+
+# Route incrementally from the base's global routes. Fill stays as placed.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental
 
-# Edit commands of the generated cone copy
+# Edit commands of the generated cone copy. A new gate is made as a scratch cell, which a spare or a freed gate
+# takes over below. A new register takes a spare flop, whose output net stands in for the new one.
 set new_cells {}
 set new_flops {}
 set reset_roots {}
 set old_nets {}
+set net_alias {}
+set inst_alias {}
 proc eco_net {name} {
+  if {[dict exists $::net_alias $name]} { set name [dict get $::net_alias $name] }
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} { error "eco: no net $name" }
   return $net
@@ -82,6 +103,7 @@ proc eco_new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 proc eco_find {name} {
+  if {[dict exists $::inst_alias $name]} { set name [dict get $::inst_alias $name] }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "eco: the base layout has no cell $name" }
   return $inst
@@ -101,14 +123,28 @@ proc eco_cell {name master} {
   if {$inst eq "NULL"} { error "eco: cannot create $name of $master" }
   lappend ::new_cells $inst
 }
+
+# Bit n of a new register takes slot n % 4 of leaf n / 4, whose spare flops are numbered eight to a leaf
 proc eco_flop {name master} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm SCE] connect [eco_net scan_en]
-  lappend ::new_cells $inst
+  if {![regexp {\[([0-9]+)\\?\]} $name -> bit]} { error "eco: no bit number in the new register $name" }
+  set index [expr {($bit / 4) * 8 + $bit % 4}]
+  if {![dict exists $::spare_flops $index]} { error "eco: no spare flop spare_flop_$index for $name" }
+  set inst [dict get $::spare_flops $index]
+  if {[lsearch -exact $::new_flops $inst] >= 0} { error "eco: spare_flop_$index taken twice" }
+  if {[[$inst getMaster] getName] ne $master} { error "eco: $name needs $master, spare_flop_$index is [[$inst getMaster] getName]" }
+  dict set ::inst_alias $name [$inst getName]
   lappend ::new_flops $inst
 }
 proc eco_connect {name pin net} {
-  [[eco_find $name] findITerm $pin] connect $net
+  set iterm [[eco_find $name] findITerm $pin]
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "eco: $name/$pin drives [[$iterm getNet] getName] already" }
+    dict set ::net_alias [$net getName] [[$iterm getNet] getName]
+    odb::dbNet_destroy $net
+    return
+  }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
 }
 proc eco_reset {name net} {
   dict set ::reset_roots $name $net
@@ -122,89 +158,56 @@ proc eco_reconnect {name pin net} {
 
 # Copy the changed cones
 source $build/eco_edits.tcl
-puts "eco: [llength $new_cells] cells created, [llength $new_flops] of them flops, [llength $old_nets] register and clock gate inputs moved"
+puts "eco: [llength $new_cells] gates to map, [llength $new_flops] spare flops taken, [llength $old_nets] register and clock gate inputs moved"
 
-# Free the gates that drive nothing any more, and remove the diodes on their nets. A freed gate stays in place,
-# disconnected, until a new gate of its function can take its place.
+# Find the old cones' gates that drive nothing live any more. They stay where they are and keep their inputs.
+# Those whose output net is now empty can be taken over by a new gate of their function.
+proc is_diode {inst} { return [string match sg13g2_antennanp [[$inst getMaster] getName]] }
+set dead {}
 proc live_loads {net} {
   if {[llength [$net getBTerms]]} { return 1 }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antennanp [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_diode $inst] || [dict exists $::dead [$inst getName]]} continue
+    return 1
   }
   return 0
 }
-set removed {}
-set freed {}
 set queue [lmap net $old_nets {$net getName}]
 while {[llength $queue]} {
   set queue [lassign $queue name]
   set net [$block findNet $name]
   if {$net eq "NULL" || [live_loads $net]} continue
   set driver [$net getFirstOutput]
-  set inputs {}
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[is_flop $inst] || [$master isBlock] || [string match *lgcp* [$master getName]] || [dict exists $frozen [$inst getName]]} continue
-    set live 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [live_loads [$iterm getNet]]} { set live 1 }
-    }
-    if {$live} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend inputs [[$iterm getNet] getName] }
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { $iterm disconnect }
-    }
-    dict set freed [$inst getName] [[$inst getMaster] getName]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $dead [$inst getName]] || [is_flop $inst] || [[$inst getMaster] isBlock] || [string match *lgcp* $master] \
+      || [string match sg13g2_tie* $master] || [string match spare_* [$inst getName]] || [dict exists $frozen [$inst getName]]} continue
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} { set live 1 }
   }
-  foreach iterm [$net getITerms] {
-    lappend removed [[$iterm getInst] getName]
-    odb::dbInst_destroy [$iterm getInst]
+  if {$live} continue
+  dict set dead [$inst getName] $master
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend queue [[$iterm getNet] getName] }
   }
-  odb::dbNet_destroy $net
-  lappend queue {*}[lsort -unique $inputs]
 }
-puts "eco: [dict size $freed] gates freed, [llength $removed] diodes on their nets removed"
+set freed {}
+dict for {name master} $dead {
+  set inst [$block findInst $name]
+  set empty 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} { set empty 0 }
+  }
+  if {$empty} { dict set freed $name $master }
+}
+puts "eco: [dict size $dead] old-cone gates left without live loads, [dict size $freed] of them with an empty output net"
 
-# Hang the new flops on the free slots of the ungated lane-B leaves, in register order
-proc by_register {a b} {
-  set x [$a getName]
-  set y [$b getName]
-  if {[regexp {^(.*)\\\[([0-9]+)\\\]} $x -> base_x index_x] && [regexp {^(.*)\\\[([0-9]+)\\\]} $y -> base_y index_y] && $base_x eq $base_y} {
-    return [expr {$index_x - $index_y}]
-  }
-  return [string compare $x $y]
-}
-set leaves {}
-foreach entry [clock_nets clk] {
-  lassign $entry net gated sinks fanout
-  if {![string match clk_leaf_b_* [$net getName]]} continue
-  if {$gated} { error "eco: [$net getName] is behind a clock gate" }
-  lappend leaves [list [$net getName] $net [expr {8 - $fanout}]]
-}
-set leaves [lsort -index 0 $leaves]
-set flops [lsort -command by_register $new_flops]
-set assigned {}
-foreach leaf $leaves {
-  lassign $leaf name net free
-  set existing [input_loads $net]
-  for {set slot 0} {$slot < $free && [llength $flops]} {incr slot} {
-    set flops [lassign $flops flop]
-    [$flop findITerm CLK] connect $net
-    dict set assigned [$flop getName] [list $net $existing]
-  }
-  puts "eco: $name drives [llength [input_loads $net]] sinks"
-}
-if {[llength $flops]} { error "eco: [llength $flops] new flops found no free slot on the lane-B leaves" }
-
-# Place each new flop at its leaf buffer, and each other new cell at the mean of the cells that drive its inputs
-# and load its outputs
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# Place each scratch gate at the mean of the cells that drive its inputs and load its outputs
 proc neighbours {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -220,19 +223,12 @@ proc neighbours {inst} {
   return $found
 }
 set where {}
-foreach flop $new_flops {
-  set net [lindex [dict get $assigned [$flop getName]] 0]
-  dict set where $flop [cell_centre [[$net getFirstOutput] getInst]]
-}
-set is_flop {}
-foreach flop $new_flops { dict set is_flop $flop 1 }
 proc relax {} {
   set is_new {}
   foreach inst $::new_cells { dict set is_new $inst 1 }
   for {set round 0} {$round < 30} {incr round} {
     set next {}
     foreach inst $::new_cells {
-      if {[dict exists $::is_flop $inst]} continue
       set sum_x 0
       set sum_y 0
       set count 0
@@ -253,42 +249,62 @@ proc relax {} {
     dict for {inst place} $next { dict set ::where $inst $place }
   }
 }
-relax
 
-# Let a freed gate of the same function within 80 um of a new gate's place take its connections, nearest first,
-# and place the other new gates again around them. The freed gate keeps its size and place.
-proc family {master} { return [regsub {_[0-9]+$} $master {}] }
-proc take_freed {insts places} {
+# Hand each scratch cell's connections to the nearest free spare of its family, or to a freed gate of its
+# function within 80 um, nearest pairs first, and remove the scratch cell
+proc family {master} {
+  if {[string match sg13g2_dlygate* $master]} { return sg13g2_dlygate }
+  return [regsub {_[0-9]+$} $master {}]
+}
+set used {}
+proc take_cells {insts places reach} {
   set block [ord::get_db_block]
-  set reach [um 80.0]
-  set pairs {}
+  set candidates {}
   dict for {name master} $::freed {
-    if {[dict exists $::reused $name]} continue
-    lassign [cell_centre [$block findInst $name]] free_x free_y
-    foreach inst $insts {
-      if {[family [[$inst getMaster] getName]] ne [family $master] || ![dict exists $places $inst]} continue
-      lassign [dict get $places $inst] x y
-      set distance [expr {abs($x - $free_x) + abs($y - $free_y)}]
-      if {$distance <= $reach} { lappend pairs [list $distance $name $inst] }
+    if {![dict exists $::used $name]} { dict lappend candidates [family $master] [list $name freed [cell_centre [$block findInst $name]]] }
+  }
+  dict for {name master} $::spares {
+    if {![dict exists $::used $name]} { dict lappend candidates [family $master] [list $name spare [cell_centre [$block findInst $name]]] }
+  }
+  set pairs {}
+  foreach inst $insts {
+    set kind [family [[$inst getMaster] getName]]
+    if {![dict exists $places $inst] || ![dict exists $candidates $kind]} continue
+    lassign [dict get $places $inst] x y
+    foreach candidate [dict get $candidates $kind] {
+      lassign $candidate name source centre
+      lassign $centre cell_x cell_y
+      set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+      if {$distance <= ($source eq "freed" ? [um 80.0] : $reach)} { lappend pairs [list $distance $name $inst $source] }
     }
   }
   set taken {}
   foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair distance name inst
-    if {[dict exists $::reused $name] || [dict exists $taken $inst]} continue
-    set gate [$block findInst $name]
-    foreach iterm [$inst getITerms] {
+    lassign $pair distance name inst source
+    if {[dict exists $::used $name] || [dict exists $taken $inst]} continue
+    set cell [$block findInst $name]
+    foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       $iterm disconnect
-      [$gate findITerm [[$iterm getMTerm] getName]] connect $net
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
     }
-    dict set ::reused $name $distance
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      set target [$cell findITerm $pin]
+      if {$target eq "NULL"} { error "eco: $name has no pin $pin for [$inst getName]" }
+      $target connect $net
+    }
+    dict set ::used $name [list $source [[$inst getMaster] getName] $distance]
     dict set taken $inst 1
   }
   set kept {}
   foreach inst $insts {
     if {[dict exists $taken $inst]} {
+      dict unset ::where $inst
       odb::dbInst_destroy $inst
     } else {
       lappend kept $inst
@@ -296,23 +312,67 @@ proc take_freed {insts places} {
   }
   return $kept
 }
-set reused {}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set new_cells [take_freed $new_cells [dict filter $where script {inst place} {expr {![dict exists $is_flop $inst]}}]]
-  set where [dict filter $where script {inst place} {expr {[lsearch -exact $new_cells $inst] >= 0}}]
-  relax
-  puts "eco: freed gates rewired in place after pass [expr {$pass + 1}]: [dict size $reused]"
-}
-puts "eco: [dict size $reused] freed gates rewired in place, [expr {[dict size $freed] - [dict size $reused]}] kept for the repair"
 
+# Widen the spares' reach step by step, placing the rest again after each step
+relax
+set handle [open $build/reports/eco_places.txt w]
+puts $handle "# gate master x_um y_um: the place that each new gate would take, before any is mapped to a spare"
 foreach inst $new_cells {
-  if {![dict exists $where $inst]} { error "eco: [$inst getName] connects to nothing placed" }
+  if {![dict exists $where $inst]} continue
   lassign [dict get $where $inst] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  puts $handle [format "%s %s %.1f %.1f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+close $handle
+foreach reach {40 80 160 320 640 4000} {
+  set new_cells [take_cells $new_cells $where [um $reach]]
+  relax
+  puts "eco: [dict size $used] gates taken within $reach um, [llength $new_cells] left"
+}
+if {[llength $new_cells]} {
+  set missing {}
+  foreach inst $new_cells { dict incr missing [[$inst getMaster] getName] }
+  error "eco: the pool has no free cell for [llength $new_cells] gates: $missing"
 }
 
-# Take each new flop's reset from the nearest existing flop on the same reset tree
+# Tie the inputs of the old-cone gates that are left without loads to the nearest spare tie with a free slot
+# within 100 um, so that they stop switching with their old inputs
+set spare_ties {}
+foreach inst [$block getInsts] {
+  if {![string match spare_tie_* [$inst getName]] || [string match spare_tie_net_* [$inst getName]]} continue
+  set net [[$inst findITerm L_LO] getNet]
+  if {$net ne "NULL"} { dict set spare_ties [$net getName] [cell_centre $inst] }
+}
+set tied 0
+set untied 0
+dict for {name master} $dead {
+  if {[dict exists $used $name]} continue
+  set inst [$block findInst $name]
+  lassign [cell_centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set best ""
+    set best_distance [um 100.0]
+    dict for {tie_net centre} $spare_ties {
+      lassign $centre tie_x tie_y
+      set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+      if {$distance < $best_distance && [llength [input_loads [$block findNet $tie_net]]] < 8} {
+        set best $tie_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      incr untied
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    incr tied
+  }
+}
+puts "eco: $tied inputs of old-cone gates without loads tied low, $untied left on their nets for want of a tie within 100 um"
+
+# Check that each new register's spare flop is on the reset tree that the ECO netlist gives it
 proc tree_nets {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -328,25 +388,12 @@ proc tree_nets {root} {
   return $nets
 }
 dict for {name root} $reset_roots {
-  set flop [$block findInst $name]
-  lassign [dict get $where $flop] x y
-  set best ""
-  set best_distance 1e18
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      set other [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "RESET_B" || ![is_flop $other] || [lsearch -exact $new_flops $other] >= 0} continue
-      lassign [cell_centre $other] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
+  set net [[[eco_find $name] findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [lsearch -exact [tree_nets $root] $net] < 0} {
+    error "eco: [[eco_find $name] getName] for $name is not on the reset tree of [$root getName]"
   }
-  if {$best eq ""} { error "eco: no flop on the reset tree of [$root getName] for $name" }
-  [$flop findITerm RESET_B] connect $best
 }
+puts "eco: the [dict size $reset_roots] spare flops taken are on their registers' reset trees"
 
 # Follow a scan path through buffers to the scan pins that it feeds
 proc scan_loads {net} {
@@ -396,94 +443,17 @@ proc scan_chains {} {
   }
   return $chains
 }
-
-# Stitch the new flops into the chain that holds most of their leaves' other sinks, as one run after the nearest
-# flop of that chain
-set chains [scan_chains]
-set chain_of {}
-dict for {chain flops} $chains {
-  foreach flop $flops { dict set chain_of $flop $chain }
-}
-set leaf_chains {}
-dict for {name entry} $assigned {
-  foreach sink [lindex $entry 1] {
-    if {![dict exists $chain_of $sink]} { error "eco: leaf sink [$sink getName] is on no scan chain" }
-    dict set leaf_chains [dict get $chain_of $sink] [$sink getName] 1
-  }
-}
-set chain ""
-dict for {number sinks} $leaf_chains {
-  puts "eco: [dict size $sinks] sinks of the lane-B leaves lie on chain $number"
-  if {$chain eq "" || [dict size $sinks] > [dict size [dict get $leaf_chains $chain]]} { set chain $number }
-}
-set sum_x 0
-set sum_y 0
-foreach flop $new_flops {
-  lassign [dict get $where $flop] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $new_flops]}]
-set centre_y [expr {$sum_y / [llength $new_flops]}]
-set anchor ""
-set best_distance 1e18
-foreach flop [dict get $chains $chain] {
-  lassign [cell_centre $flop] x y
-  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  if {$distance < $best_distance} {
-    set anchor $flop
-    set best_distance $distance
-  }
-}
-set successor [lindex [scan_loads [[$anchor findITerm Q] getNet]] 0]
-if {[string match *dbBTerm* $successor]} {
-  error "eco: the nearest flop [$anchor getName] ends chain $chain"
-}
-set feed [$successor getNet]
-set order {}
-set left $new_flops
-lassign [cell_centre $anchor] x y
-while {[llength $left]} {
-  set best 0
-  set best_distance 1e18
-  set index 0
-  foreach flop $left {
-    lassign [dict get $where $flop] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  set flop [lindex $left $best]
-  set left [lreplace $left $best $best]
-  lappend order $flop
-  lassign [dict get $where $flop] x y
-}
-foreach flop $order {
-  [$flop findITerm SCD] connect $feed
-  set feed [[$flop findITerm Q] getNet]
-}
-$successor disconnect
-$successor connect $feed
-set chains [scan_chains]
 set scan_flops 0
 foreach inst [$block getInsts] { if {[is_flop $inst]} { incr scan_flops } }
 set chained 0
-dict for {number flops} $chains {
+dict for {number flops} [scan_chains] {
   incr chained [llength $flops]
   puts "eco: chain $number runs scan_in to scan_out through [llength $flops] flops"
 }
 if {$chained != $scan_flops} { error "eco: $chained flops on the chains, $scan_flops scan flops in the design" }
-puts "eco: [llength $new_flops] flops joined chain $chain after [$anchor getName]"
-
-# Legalize the new cells around the locked ones
-detailed_placement
 
 # Move each new load of a base net to the nearest net of its buffer tree that has a free slot within the kit's
-# fanout limit of 8. The cone copy connects to the net at the tree's root, which can be far away or full. The new
-# flops' scan enables move the same way onto the buffered scan-enable tree, so the port keeps the base's load.
+# fanout limit of 8. The cone copy connects to the net at the tree's root, which can be far away or full.
 proc tree_root {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     set driver [$net getFirstOutput]
@@ -506,13 +476,12 @@ dict for {name entry} [net_connections] {
   if {![dict exists $base_nets $name]} { dict set created $name 1 }
 }
 set moved_loads 0
-foreach inst [concat $new_cells [lmap name [dict keys $reused] {$block findInst $name}]] {
+foreach name [dict keys $used] {
+  set inst [$block findInst $name]
   lassign [cell_centre $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $created [$net getName]]} continue
-    set pin [[$iterm getMTerm] getName]
-    if {$pin in {CLK SCD RESET_B} || ($pin eq "SCE") != ([$net getName] eq "scan_en")} continue
     set best $net
     set best_distance 1e18
     foreach candidate [buffer_tree [tree_root $net]] {
@@ -535,10 +504,6 @@ foreach inst [concat $new_cells [lmap name [dict keys $reused] {$block findInst 
   }
 }
 puts "eco: $moved_loads new loads moved along the buffer trees of base nets"
-unlock $locked
-if {[catch {check_placement -verbose -report_file_name $build/reports/eco_check.rpt} message]} {
-  error "eco: illegal placement: $message"
-}
 
 # Route the changed nets
 set rerouted {}
@@ -557,8 +522,7 @@ proc reroute_changed {before} {
 }
 puts "eco: [reroute_changed $base_nets] nets to route"
 global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 
 # Time the edited layout with the parasitics that sign-off extracts
@@ -566,52 +530,87 @@ write_db $build/eco_edit.odb
 extract_saved $build/eco_edit.odb $build/reports/eco_edit
 timing_summary eco_edit
 set edited_nets [net_connections]
-remove_fillers
 
-# Lock the base's cells, so that only the ECO's cells and those that the repair resizes move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_places [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-
-# Hold every net that the ECO left as it was, so that the repair works only on the ECO's paths
+# Hold every net that the ECO left as it was, so that repair can only ask for buffers and delay cells on the
+# ECO's nets. Each one it inserts is then taken over by a spare. Cells are not held, since the repair cannot
+# buffer a net in front of a held load, and a cell that it resizes is given its own master back.
 set held {}
 dict for {name pins} $edited_nets {
   if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $pins} {
     set net [$block findNet $name]
-    if {[$net getSigType] eq "SIGNAL"} {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
 }
-puts "eco: [llength $held] nets that the ECO did not change are held during the repair"
-
-set masters {}
+puts "eco: [llength $held] nets held during the repair"
 set existing {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set existing [$inst getName] 1
-}
+foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getMaster] }
 global_route -start_incremental
 
-# Repair slew and capacitance, setup with the voltage reserve held back, then hold at both corners. The reserve
-# stays on the voltage flops only: the ECO spends the conducting voltage's reserve on its subtractor and third
-# input. New nets carry no wire until they are routed, so hold keeps a margin of 0.05 ns.
+# Put a spare buffer beside the driver of each slow net on the paths within 0.1 ns of missing setup, and move
+# the net's loads behind it. A drive-1 spare cannot be sized, and repair could not rebuffer these nets.
+set split 0
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1] {
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [get_property $pin slew_max] < 0.5} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![string match *dbITerm* $iterm] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [string match eco_split_* [$net getName]]} continue
+    lassign [cell_centre [$iterm getInst]] x y
+    set best ""
+    set best_distance [um 80.0]
+    dict for {name master} $spares {
+      if {![string match sg13g2_buf_* $master] || [dict exists $used $name]} continue
+      lassign [cell_centre [$block findInst $name]] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y) + ($master eq "sg13g2_buf_4" ? 0 : [um 20.0])}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    set buffer [$block findInst $best]
+    set output [odb::dbNet_create $block "eco_split_[incr split]"]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [is_diode [$load getInst]]} continue
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    dict set used $best [list spare [$buffer getMaster] $best_distance]
+  }
+}
+puts "eco: $split slow nets split by a spare buffer beside their driver"
+
+# Repair slew, capacitance and fanout, then hold at both corners with a margin of 0.05 ns, since new nets carry
+# no wire until they are routed. Only the pool's buffer and delay cell types are free to use, so no gate can be
+# sized, and a buffer that the repair resizes is given its own master back below.
+set barred {}
+foreach cell [get_lib_cells *] {
+  if {[get_name $cell] ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1}} { lappend barred $cell }
+}
+set_dont_use $barred
 source $::platform/setRC.tcl
 repair_design -slew_margin 10 -cap_margin 10
-set voltage_pins [get_pins -of_objects [get_cells {u_lane_*.u_voltage_select.voltage*}] -filter "lib_pin_name == CLK"]
-if {[llength $voltage_pins] != 54} { error "eco: [llength $voltage_pins] voltage flops, 54 expected" }
-set_clock_uncertainty -setup [expr {0.26 + $voltage_reserve}] $voltage_pins
-repair_timing -setup -skip_pin_swap -max_passes 50
-unset_clock_uncertainty -setup $voltage_pins
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+unset_dont_use $barred
 foreach net $held { $net setDoNotTouch 0 }
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [$inst getMaster] ne [dict get $existing $name]} {
+    $inst swapMaster [dict get $existing $name]
+    incr restored
+  }
+}
+puts "eco: $restored cells that the repair resized given their own masters back"
 
-# Let the freed gates left take the repair's buffers where one lies near, and remove the rest
+# Hand the repair's buffers and delay cells to spares
 set repair_cells {}
 set places {}
 foreach inst [$block getInsts] {
@@ -619,41 +618,59 @@ foreach inst [$block getInsts] {
   lappend repair_cells $inst
   dict set places $inst [cell_centre $inst]
 }
-set added_by_repair [llength $repair_cells]
-set before_reuse [dict size $reused]
-set repair_cells [take_freed $repair_cells $places]
-puts "eco: repair added $added_by_repair cells, [expr {[dict size $reused] - $before_reuse}] of them taken by freed gates"
-dict for {name master} $freed {
-  if {![dict exists $reused $name]} {
-    lappend removed $name
-    odb::dbInst_destroy [$block findInst $name]
-  }
+set asked [llength $repair_cells]
+foreach reach {20 40 80 160} {
+  set repair_cells [take_cells $repair_cells $places [um $reach]]
 }
-puts "eco: [dict size $reused] freed gates rewired in all, [expr {[dict size $freed] - [dict size $reused]}] removed"
-
-# Let the legalizer move a locked cell that the repair resized
-set resized 0
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $masters $name]} {
-    $inst setPlacementStatus PLACED
-    incr resized
-  }
+if {[llength $repair_cells]} {
+  set missing {}
+  foreach inst $repair_cells { dict incr missing [[$inst getMaster] getName] }
+  error "eco: no free spare within 160 um for [llength $repair_cells] of the repair's $asked cells: $missing"
 }
-puts "eco: $resized base cells resized by the repair"
-detailed_placement
-unlock $locked
-if {[catch {check_placement -verbose -report_file_name $build/reports/eco_repair_check.rpt} message]} {
-  error "eco: illegal placement after repair: $message"
-}
+puts "eco: repair asked for $asked cells, each taken by a spare"
 puts "eco: [reroute_changed $edited_nets] nets to route after repair"
 global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
-set antennas [route_antenna_rounds eco $antennas]
+
+# Give each pin that still breaks the antenna rule a spare diode within 120 um, and route its net again
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+  set handle [open $build/reports/route_antennas.rpt]
+  set pins {}
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $pin ne ""} { dict set pins $pin 1 }
+  }
+  close $handle
+  global_route -start_incremental
+  set before [net_connections]
+  foreach pin [dict keys $pins] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} { error "eco: unparsed antenna pin $pin" }
+    set iterm [[eco_find $inst_name] findITerm $pin_name]
+    lassign [cell_centre [$iterm getInst]] x y
+    set best ""
+    set best_distance [um 120.0]
+    dict for {name master} $spares {
+      if {$master ne "sg13g2_antennanp" || [dict exists $used $name]} continue
+      lassign [cell_centre [$block findInst $name]] diode_x diode_y
+      set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "eco: no free spare diode within 120 um of $pin" }
+    [[$block findInst $best] findITerm A] connect [$iterm getNet]
+    dict set used $best [list spare sg13g2_antennanp $best_distance]
+  }
+  puts "eco: [dict size $pins] antenna pins given spare diodes, [reroute_changed $before] nets to route"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
+  set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
+  puts "eco: $antennas antenna violations after diode round $round"
+}
 
 # Count the router's markers
 set markers 0
@@ -664,33 +681,70 @@ if {[file exists $build/reports/route_drc.rpt]} {
 }
 puts "eco: $markers router DRC markers, $antennas antenna violations"
 
-# Count what the ECO changed against the base
+# Count what the ECO changed against the base, fill and diodes included
 set final_places [cell_places]
 set added 0
 set moved 0
 set resized 0
 set gone 0
-set frozen_changed {}
 dict for {name entry} $final_places {
-  set master [lindex $entry 0]
-  if {[string match sg13g2_antennanp $master]} continue
   if {![dict exists $base_places $name]} {
     incr added
     continue
   }
   set was [dict get $base_places $name]
-  if {[lindex $was 0] ne $master} { incr resized }
+  if {[lindex $was 0] ne [lindex $entry 0]} { incr resized }
   if {[lrange $was 1 end] ne [lrange $entry 1 end]} { incr moved }
-  if {$was ne $entry && [dict exists $frozen $name]} { lappend frozen_changed $name }
 }
 dict for {name entry} $base_places {
-  if {![dict exists $final_places $name] && ![string match sg13g2_antennanp [lindex $entry 0]]} { incr gone }
+  if {![dict exists $final_places $name]} { incr gone }
 }
+
+# Sum the pool's use by type and region, and find the longest rerouted wire
+set taken_spares {}
+set reused 0
+dict for {name entry} $used {
+  lassign $entry source master distance
+  if {$source eq "freed"} {
+    incr reused
+  } else {
+    dict incr taken_spares [[[$block findInst $name] getMaster] getName]
+  }
+}
+set longest 0
+set longest_net ""
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set length [[$net getWire] getLength]
+  if {$length > $longest} {
+    set longest $length
+    set longest_net $name
+  }
+}
+set handle [open $build/reports/eco_pool.txt w]
+foreach out [list stdout $handle] {
+  puts $out [format "%-24s %6s %6s %6s" "spare type" pool used left]
+  dict for {master count} $pool {
+    set taken [expr {[dict exists $taken_spares $master] ? [dict get $taken_spares $master] : 0}]
+    if {$master eq "sg13g2_sdfrbpq_1"} { set taken [llength $new_flops] }
+    puts $out [format "%-24s %6d %6d %6d" $master $count $taken [expr {$count - $taken}]]
+  }
+  set regions {}
+  dict for {name master} $spares {
+    if {[dict exists $used $name] || ![regexp {^spare_(.*)_[0-9]+$} $name -> region]} continue
+    dict incr regions $region
+  }
+  puts $out "eco: free spares left by region: $regions"
+  puts $out [format "eco: longest rerouted wire %.1f um, net %s" [expr {$longest / double([$block getDefUnits])}] $longest_net]
+}
+close $handle
 set handle [open $build/reports/eco_counts.txt w]
 foreach out [list stdout $handle] {
-  puts $out "eco: cells added $added, moved $moved, resized $resized, removed $gone (diodes and fill not counted)"
+  puts $out "eco: cells added $added, moved $moved, resized $resized, removed $gone (fill and diodes included)"
   puts $out "eco: added and moved [expr {$added + $moved}] of at most $limit"
-  puts $out "eco: freed gates of the old cones rewired in place [dict size $reused]"
+  puts $out "eco: spare gates, buffers, delay cells and diodes taken [tcl::mathop::+ 0 {*}[dict values $taken_spares]], spare flops taken [llength $new_flops]"
+  puts $out "eco: old-cone gates rewired in place $reused, left in place without loads [expr {[dict size $dead] - $reused}]"
   puts $out "eco: nets routed again [dict size $rerouted]"
   puts $out "eco: $markers router DRC markers, $antennas antenna violations"
 }
@@ -748,6 +802,5 @@ foreach out [list stdout $handle] {
 close $handle
 
 # Stop on a broken limit only now, so that the layout written above can be inspected
-if {[llength $frozen_changed]} { error "eco: clock tree cells or SRAMs moved or resized: [join $frozen_changed]" }
-if {$added + $moved > $limit} { error "eco: [expr {$added + $moved}] cells added and moved, the limit is $limit" }
+if {$added || $moved || $resized || $gone} { error "eco: a metal-only change may not add, move, resize or remove a cell" }
 if {$markers || $antennas} { error "eco: $markers router DRC markers and $antennas antenna violations left" }

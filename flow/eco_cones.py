@@ -18,6 +18,36 @@ SCAN_TWINS = {
 }
 
 
+def library_subset(text, keep):
+    """The Liberty text with only the cells named in keep. Each cell group is found by matching its braces."""
+    out = []
+    position = 0
+    found = set()
+    for match in re.finditer(r'\n(\s*)cell\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
+        if match.start() < position:
+            continue
+        depth = 0
+        index = match.end() - 1
+        while True:
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            index += 1
+        out.append(text[position:match.start()])
+        if match.group(2) in keep:
+            out.append(text[match.start():index + 1])
+            found.add(match.group(2))
+        position = index + 1
+    out.append(text[position:])
+    missing = keep - found
+    if missing:
+        sys.exit(f"eco_cones: the library has no cell {' '.join(sorted(missing))}")
+    return "".join(out)
+
+
 def kind_of(cell_type):
     if cell_type.startswith("RM_"):
         return "macro"
@@ -248,8 +278,19 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--area-map", action="store_true")
+    parser.add_argument("--spares", metavar="PREFIX", help="map the copied cones onto the logic types of the layout's cells named PREFIX*")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+
+    # The spare pool's logic types, from the layout netlist
+    args.cells = None
+    if args.spares:
+        with open(args.layout) as handle:
+            found = re.findall(r"^\s*(sg13g2_\w+)\s+\\?" + re.escape(args.spares) + r"\S*\s*\(", handle.read(), re.MULTILINE)
+        args.cells = sorted({cell for cell in found if not re.match(r"sg13g2_(dlygate|antenna|tie|s?df)", cell)})
+        if not args.cells:
+            sys.exit(f"eco_cones: no spare logic cell named {args.spares}* in {args.layout}")
+        print(f"eco_cones: mapping onto the {len(args.cells)} spare logic types {' '.join(args.cells)}", flush=True)
 
     base = Netlist(args.base, args.liberty, args.work, "base")
     eco = Netlist(args.eco, args.liberty, args.work, "eco")
@@ -459,6 +500,8 @@ def main():
     if args.area_map and outputs:
         with open(args.liberty[0]) as handle:
             text = re.sub(r"(\n\s*area\s*:\s*)[0-9.eE+-]+", r"\g<1>1.0", handle.read())
+        if args.cells:
+            text = library_subset(text, set(args.cells))
         unit = os.path.join(args.work, "unit_area.lib")
         with open(unit, "w") as handle:
             handle.write(text)
@@ -473,7 +516,7 @@ def main():
             found = read_mapped(mapped, functions)
             count = sum(1 for gate in found if gate[0] != "alias")
             print(f"eco_cones: copied cone of {direct} gates as synthesized, {count} mapped again by '{script}'", flush=True)
-            if count < direct and (gates is None or count < sum(1 for gate in gates if gate[0] != "alias")):
+            if (count < direct or args.cells) and (gates is None or count < sum(1 for gate in gates if gate[0] != "alias")):
                 gates = found
 
     # New registers become scan flops
@@ -486,6 +529,8 @@ def main():
         cells[name] = master
 
     # Emit the gates: every cell and its output nets first, then the inputs
+    if gates is None and args.cells and outputs:
+        sys.exit("eco_cones: no mapping onto the spare types was found")
     if gates is None:
         gates = []
         for bit in sorted(inverses, key=str):

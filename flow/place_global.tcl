@@ -219,6 +219,9 @@ foreach inst [$block getInsts] {
 puts [format "place_global: %d tie cells shared down to %d, widest fanout %d, farthest load %.1f um" \
   $ties [expr {$ties - $removed}] $widest [expr {$farthest / double($dbu)}]]
 
+# Lay the spare cell pool out beside the logic that an ECO is expected to change
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the chains by location now that flops have their places
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -335,7 +335,7 @@ foreach net [$port_block getNets] {
 }
 foreach leaf {clk_leaf_b_0 clk_leaf_b_1 clk_leaf_b_2} {
   set net [$port_block findNet $leaf]
-  if {$net eq "NULL" || [input_fanout $net] != 4} { error "port_clocks: ECO leaf $leaf changed" }
+  if {$net eq "NULL" || [input_fanout $net] != 8} { error "port_clocks: spare flop leaf $leaf changed" }
 }
 
 set port_after [port_summary after $port_ports]

@@ -50,12 +50,17 @@ lift_early_branches route_repair 0.42 0.09
 # Repair slew and capacitance, setup with the voltage reserve held back, then hold at both corners. The routed
 # nets keep their extracted parasitics, and the platform's wire values serve the estimates of new nets, which
 # carry no wire until they are routed, so hold keeps a margin. At 0.05 ns the fast corner ended at +0.051 ns,
-# with no room for the next layout, so it is 0.08 ns.
+# with no room for the next layout, so it is 0.08 ns. Setup is repaired to +0.3 ns: repaired to zero, a layout
+# with the spare cell pool ended at +0.14 ns against the target of +0.25 ns.
 source $::platform/setRC.tcl
 repair_design -slew_margin 10 -cap_margin 10
 reserve_voltage_slack
-repair_timing -setup -skip_pin_swap -max_passes 50
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -max_passes 50
 release_voltage_slack
+
+# Repair slew and capacitance again where the setup repair left a driver too weak for its wire. One such net
+# drove two SRAM data pins and a wire buffer 500 um away at 0.95 ns, against the macro's 0.595 ns.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
 # Legalize the new cells around the locked ones

@@ -37,10 +37,10 @@ scan-shift:
 xcheck:
 	BUILD=$(BUILD) python3 scripts/xcheck
 
-# The ECO revision's own checks. The voltage reserve is the ECO's to spend and its clock slots are taken, so
-# check_voltage_slack and check_clock_slots do not apply to it.
+# The ECO revision's own checks. The voltage reserve is the ECO's to spend and 12 of its spare flops are taken,
+# so check_voltage_slack and check_clock_slots do not apply to it.
 ECO_BUILD ?= build/srme_eco
-ECO_OWN_CHECKS := eco-check-voltage-flops eco-clock-report eco-clock-power eco-check-tm2 eco-scan-shift eco-xcheck
+ECO_OWN_CHECKS := eco-check-voltage-flops eco-clock-report eco-clock-power eco-check-tm2 eco-scan-shift eco-xcheck eco-gds-layers
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 
@@ -64,3 +64,8 @@ eco-scan-shift:
 
 eco-xcheck:
 	BUILD=$(ECO_BUILD) python3 scripts/xcheck $$(ls build/eco/src/rtl/*.sv | sort)
+
+# Compare the two revisions' GDS layer by layer, and fail if a layer below Metal1 differs
+eco-gds-layers:
+	python3 scripts/gds_layers $(BUILD)/final.gds $(ECO_BUILD)/final.gds --threads 4 --expect-identical front-end \
+	  --out $(ECO_BUILD)/reports/gds_layers.rst

@@ -23,7 +23,7 @@ sdc = ["constraints/srme_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement"
+reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement, with the 24 spare flops of the spare cell pool among them"
 
 [power]
 workload = "test=workload"

@@ -11,12 +11,10 @@ gds = "build/srme_eco/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The ECO is made on the routed base, whose ports, pins, outline and clock tree stay as they are
+# The ECO is made in metal and vias on the routed base, from its spare cells: every cell, fill included, stays
 [frozen]
 start = "build/srme/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["drop*"]
-reason = "the twelve Vd flops are new sinks on the free slots of the ungated lane-B leaves clk_leaf_b_0 to clk_leaf_b_2; no clock cell is added, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # At most 300 cells added or moved, repairs included
 [[goal]]
@@ -36,7 +34,7 @@ sdc = ["constraints/srme_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement; the ECO's Vd flops join the chain of the lane-B clock leaves that they hang on"
+reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement, with the 24 spare flops of the spare cell pool among them; the Vd flops are 12 of those spare flops, on the chains as in the base"
 
 [power]
 workload = "test=workload"
