@@ -420,8 +420,10 @@ in the same way and adds rows here.
      - medium
      - Repair is barred from every type but the pool's buffers and delay
        cell, and a spare is taken only within 160 um of the place asked for.
-       The layout is extracted and timed after the substitution, and
-       sign-off times it again.
+       Because a spare cannot be sized and the repair could not rebuffer the
+       spares' nets, the script also splits each slow net on a near-critical
+       path with a spare buffer beside its driver. The layout is extracted
+       and timed after the substitution, and sign-off times it again.
      - the ECO script's timing report and the ECO revision's timing check
        (runs/085, runs/086)
    * - R49
@@ -436,9 +438,10 @@ in the same way and adds rows here.
      - Antenna protection relied on diodes of unstated place and on the
        flow's diode insertion, which adds cells.
      - medium
-     - Spare diodes sit mostly with lanes A and C and the column. A pin that
-       still breaks the rule after routing gets a free spare diode within 40
-       um, and the ECO fails otherwise.
+     - Spare diodes are split over the regions, a quarter of them in the
+       column. A pin that still breaks the rule after routing gets the nearest
+       free spare diode within 300 um (40 um at first, which left pins of lane
+       B's write-data nets without one), and the ECO fails otherwise.
      - sign-off's antenna check on the ECO revision (runs/086)
    * - R51
      - The ECO plan, the clock tree section and ``scripts/check_clock_slots``

@@ -227,11 +227,16 @@ local to lane B and in the base holds the negation, the clock-to-output and
 setup of its flops and little wire, about 4 ns of 8.435 ns. The ECO adds 1.1 to
 1.7 ns to it, and about 0.5 ns more on the paths from the ``Vd`` flops, which
 sit beside lane B's voltage selection rather than beside the snapshot. The
-expected ECO slack on these paths is therefore about 2.4 to 3.5 ns. That
-estimate rests on the base slack of the path, which no run has reported yet.
-The ECO script reports the worst slack into ``negative_vdc`` on the routed base
-database before it makes any change, and the ECO layout's own timing
-confirms it.
+expected ECO slack on these paths was therefore about 2.4 to 3.5 ns, an
+estimate that assumed gates sized and placed for the change.
+
+On drive-1 spares at fixed places it did not hold. In the metal-only ECO the
+sum ``Vdc + Vd`` draws its operands from the ``Vd`` flops, about 280 um north
+of the snapshot, and from the holding register, so its gates lie between the
+two, and the first routing left the snapshot 0.38 ns short of the period (run
+record Spare cell pool). The ECO script therefore puts a spare buffer beside
+each driver on a path within 0.3 ns of missing setup whose output slews more
+than 0.35 ns, and the snapshot then has about 0.7 ns to spare.
 
 The s0 paths into the conducting voltage spend only a small part of the
 reserve. The base holds at least 4.5 ns of setup slack on every path into the
@@ -332,20 +337,24 @@ ABC's ``cec`` before it is used.
   still unplaced are placed again after each step. The scratch cells are
   removed, and the ECO stops if a gate finds no spare.
 * Gates of the old cones that lose every load and are not reused stay in
-  place, connected at their inputs.
+  place. Their inputs move to a spare tie within 100 um that has a free slot,
+  so that they stop switching, and stay on their nets where no tie is near.
 * Each new register takes a spare flop on the ungated lane-B leaves. Its
   clock, reset, scan enable and scan link are the base's, and the script
   checks that its reset is the reset tree that the ECO netlist gives it.
 * New loads of base nets move to the nearest net of the net's buffer tree
   with a free fanout slot.
-* The changed nets are routed again, the layout is extracted and timed, and
-  then slew, capacitance, fanout and hold are repaired on the changed nets
+* The changed nets are routed again and the layout is extracted and timed.
+  Each driver on a path within 0.3 ns of missing setup whose output slews
+  more than 0.35 ns gets a free spare buffer within 120 um, which takes over
+  its loads. Then slew, capacitance, fanout and hold are repaired on the
+  changed nets
   with every other net held and only the pool's buffer and delay cell types
   allowed. Each buffer or delay cell that the repair asks for is handed to
   the nearest free spare of its kind within 160 um, and a cell that the
   repair resized is given its own master back.
-* A pin that still breaks the antenna rule after routing gets a free spare
-  diode within 40 um.
+* A pin that still breaks the antenna rule after routing gets the nearest
+  free spare diode within 300 um, and its net is routed again.
 * The script counts cells added, moved, resized and removed against the
   base, fill and diodes included, and stops if any count is not zero.
 
@@ -496,6 +505,7 @@ same read data, or while ``host_ack`` is low, when the interface leaves
 extension, the ``eco`` run fails at the first step of the freewheel at -69,630
 while every base run still passes.
 
-The ECO layout script, its layout runs and the rest of the ECO revision's
-sign-off have not been run with these patches, so the timing and cell figures
-above remain estimates.
+The ECO layout script and the ECO revision's sign-off have run with these
+patches in every release since 1.0. The metal-only ECO on the spare cell pool
+and its figures are recorded in the run records Spare cell pool and Release
+1.3.

@@ -522,7 +522,6 @@ proc reroute_changed {before} {
 }
 puts "eco: [reroute_changed $base_nets] nets to route"
 global_route -end_incremental
-repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 
 # Time the edited layout with the parasitics that sign-off extracts
@@ -538,7 +537,7 @@ set held {}
 dict for {name pins} $edited_nets {
   if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $pins} {
     set net [$block findNet $name]
-    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![string match spare_tie_net_* $name]} {
       $net setDoNotTouch 1
       lappend held $net
     }
@@ -549,41 +548,54 @@ set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] [$inst getMaster] }
 global_route -start_incremental
 
-# Put a spare buffer beside the driver of each slow net on the paths within 0.1 ns of missing setup, and move
-# the net's loads behind it. A drive-1 spare cannot be sized, and repair could not rebuffer these nets.
-set split 0
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1] {
+# Put a spare buffer beside the driver of each slow net on the paths within 0.3 ns of missing setup, and move
+# the net's loads behind it. A drive-1 spare cannot be sized, and repair could not rebuffer these nets. The nets
+# are all chosen first, since each edit leaves the changed nets without parasitics for the timer, from up to 20
+# paths into each endpoint, since paths from the Vd flops and from the holding register meet at the snapshot.
+set slow_drivers {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max 0.3] {
   foreach pin [[$path_end path] pins] {
-    if {![$pin is_driver] || [get_property $pin slew_max] < 0.5} continue
+    if {![$pin is_driver]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew < 0.35} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![string match *dbITerm* $iterm] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net isDoNotTouch] || [string match eco_split_* [$net getName]]} continue
-    lassign [cell_centre [$iterm getInst]] x y
-    set best ""
-    set best_distance [um 80.0]
-    dict for {name master} $spares {
-      if {![string match sg13g2_buf_* $master] || [dict exists $used $name]} continue
-      lassign [cell_centre [$block findInst $name]] buffer_x buffer_y
-      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y) + ($master eq "sg13g2_buf_4" ? 0 : [um 20.0])}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} continue
-    set buffer [$block findInst $best]
-    set output [odb::dbNet_create $block "eco_split_[incr split]"]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal] || [is_diode [$load getInst]]} continue
-      $load disconnect
-      $load connect $output
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    dict set used $best [list spare [$buffer getMaster] $best_distance]
+    if {![dict exists $slow_drivers $iterm]} { dict set slow_drivers $iterm [list [get_full_name $pin] $slew] }
   }
+}
+set split 0
+dict for {iterm entry} $slow_drivers {
+  lassign $entry pin_name slew
+  set net [$iterm getNet]
+  if {[$net isDoNotTouch] || [dict exists $frozen [[$iterm getInst] getName]]} continue
+  lassign [cell_centre [$iterm getInst]] x y
+  set best ""
+  set best_distance [um 120.0]
+  dict for {name master} $spares {
+    if {![string match sg13g2_buf_* $master] || [dict exists $used $name]} continue
+    lassign [cell_centre [$block findInst $name]] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y) + ($master eq "sg13g2_buf_4" ? 0 : [um 20.0])}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: no free spare buffer within 120 um of %s (slew %.2f ns)" $pin_name $slew]
+    continue
+  }
+  puts [format "eco: %s (slew %.2f ns) split by %s at %.1f um" $pin_name $slew $best [expr {$best_distance / 1000.0}]]
+  set buffer [$block findInst $best]
+  set output [odb::dbNet_create $block "eco_split_[incr split]"]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [is_diode [$load getInst]]} continue
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  dict set used $best [list spare [$buffer getMaster] $best_distance]
 }
 puts "eco: $split slow nets split by a spare buffer beside their driver"
 
@@ -630,11 +642,11 @@ if {[llength $repair_cells]} {
 puts "eco: repair asked for $asked cells, each taken by a spare"
 puts "eco: [reroute_changed $edited_nets] nets to route after repair"
 global_route -end_incremental
-repair_antennas sg13g2_antennanp -jumper_only -iterations 3
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
 
-# Give each pin that still breaks the antenna rule a spare diode within 120 um, and route its net again
+# Give each pin that still breaks the antenna rule the nearest free spare diode within 300 um, and route its net
+# again. A diode that far still drains the net, since the router joins it below the violating layer.
 for {set round 1} {$antennas && $round <= 3} {incr round} {
   set handle [open $build/reports/route_antennas.rpt]
   set pins {}
@@ -651,7 +663,7 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
     set iterm [[eco_find $inst_name] findITerm $pin_name]
     lassign [cell_centre [$iterm getInst]] x y
     set best ""
-    set best_distance [um 120.0]
+    set best_distance [um 300.0]
     dict for {name master} $spares {
       if {$master ne "sg13g2_antennanp" || [dict exists $used $name]} continue
       lassign [cell_centre [$block findInst $name]] diode_x diode_y
@@ -661,7 +673,7 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
         set best_distance $distance
       }
     }
-    if {$best eq ""} { error "eco: no free spare diode within 120 um of $pin" }
+    if {$best eq ""} { error "eco: no free spare diode within 300 um of $pin" }
     [[$block findInst $best] findITerm A] connect [$iterm getNet]
     dict set used $best [list spare sg13g2_antennanp $best_distance]
   }
@@ -716,7 +728,10 @@ set longest_net ""
 foreach name [dict keys $rerouted] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  set length [[$net getWire] getLength]
+  utl::teeStringBegin
+  report_wire_length -net $name -detailed_route
+  set text [utl::teeStringEnd]
+  if {![regexp {wire length: ([0-9.]+)um} $text -> length]} { error "eco: no routed length of $name in: $text" }
   if {$length > $longest} {
     set longest $length
     set longest_net $name
@@ -736,7 +751,7 @@ foreach out [list stdout $handle] {
     dict incr regions $region
   }
   puts $out "eco: free spares left by region: $regions"
-  puts $out [format "eco: longest rerouted wire %.1f um, net %s" [expr {$longest / double([$block getDefUnits])}] $longest_net]
+  puts $out [format "eco: longest rerouted wire %.1f um, net %s" $longest $longest_net]
 }
 close $handle
 set handle [open $build/reports/eco_counts.txt w]
@@ -797,7 +812,7 @@ foreach out [list stdout $handle] {
     puts $out [format "eco: worst setup slack into u_lane_%s conducting voltage %.3f ns" $lane [worst_into "u_lane_$lane.u_voltage_select.conducting_voltage*"]]
   }
   puts $out [format "eco: worst setup slack into the -Vdc snapshot %.3f ns" [worst_into "negative_vdc*"]]
-  puts $out [format "eco: worst setup slack into Vd %.3f ns" [worst_into "drop*"]]
+  puts $out [format "eco: worst setup slack into Vd %.3f ns" [tcl::mathfunc::min {*}[lmap flop $new_flops {worst_into [$flop getName]}]]]
 }
 close $handle
 

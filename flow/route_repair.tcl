@@ -41,6 +41,8 @@ foreach inst [$block getInsts] {
   }
 }
 set cells_before [llength [$block getInsts]]
+set masters {}
+foreach inst $locked { dict set masters [$inst getName] [$inst getMaster] }
 global_route -start_incremental
 
 # Delay the clock branches that routing left early, so that the registers of clk spread by at most 0.42 ns.
@@ -50,20 +52,21 @@ lift_early_branches route_repair 0.42 0.09
 # Repair slew and capacitance, setup with the voltage reserve held back, then hold at both corners. The routed
 # nets keep their extracted parasitics, and the platform's wire values serve the estimates of new nets, which
 # carry no wire until they are routed, so hold keeps a margin. At 0.05 ns the fast corner ended at +0.051 ns,
-# with no room for the next layout, so it is 0.08 ns. Setup is repaired to +0.3 ns: repaired to zero, a layout
-# with the spare cell pool ended at +0.14 ns against the target of +0.25 ns.
+# with no room for the next layout, so it is 0.08 ns. Setup is repaired to +0.4 ns: repaired to zero, a layout
+# with the spare cell pool ended at +0.14 ns against the target of +0.25 ns, and the ECO's routing later took
+# 0.07 ns from a base path beside it.
 source $::platform/setRC.tcl
 repair_design -slew_margin 10 -cap_margin 10
 reserve_voltage_slack
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap -max_passes 50
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap -max_passes 50
 release_voltage_slack
-
-# Repair slew and capacitance again where the setup repair left a driver too weak for its wire. One such net
-# drove two SRAM data pins and a wire buffer 500 um away at 0.95 ns, against the macro's 0.595 ns.
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
-# Legalize the new cells around the locked ones
+# Legalize the new cells around the locked ones, and let a locked cell that the repair resized move, since it
+# can overlap its neighbour where it stands
+foreach inst $locked {
+  if {[$inst getMaster] ne [dict get $masters [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 if {[catch {check_placement -verbose -report_file_name $build/reports/route_repair_check.rpt} message]} {
@@ -88,6 +91,51 @@ check_placement
 detailed_route -output_drc $build/reports/route_repair_drc.rpt -droute_end_iter 40 -verbose 1
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
 set antennas [route_antenna_rounds route_repair $antennas]
+
+# Repair slew and capacitance once more on the extracted wires of the repaired layout. The hold buffers and the
+# routes after them can leave a net too long for its driver: one drove two SRAM data pins and a wire buffer
+# 500 um away at 0.95 ns, against the macro's 0.595 ns, which the repair before routing had not seen.
+write_db $build/10_repair_pass.odb
+extract_saved $build/10_repair_pass.odb $build/reports/route_repair_pass
+set before [net_connections]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set masters {}
+foreach inst $locked { dict set masters [$inst getName] [$inst getMaster] }
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+foreach inst $locked {
+  if {[$inst getMaster] ne [dict get $masters [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+if {[catch {check_placement -verbose -report_file_name $build/reports/route_repair_check.rpt} message]} {
+  error "route_repair: illegal placement after the second slew repair: $message"
+}
+set after [net_connections]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "route_repair: $rerouted nets to route again after the second slew repair"
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {$rerouted} {
+  detailed_route -output_drc $build/reports/route_repair_drc.rpt -droute_end_iter 40 -verbose 1
+  set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
+  set antennas [route_antenna_rounds route_repair $antennas]
+}
+file delete $build/10_repair_pass.odb
 
 # Count the router's markers
 set markers 0
