@@ -233,6 +233,9 @@ foreach {name patterns counts share} $regions {
   puts [format "spares: region %-16s %4d spares" $name $count]
 }
 
+# Join the spares to the supply nets now, since global_connect passes over a don't-touch cell later
+global_connect
+
 # Keep repair and resizing off the spares, but for the flops, which the clock tree builder must be free to reach
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![is_flop $inst]} { $inst setDoNotTouch 1 }
