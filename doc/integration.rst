@@ -112,6 +112,20 @@ took about two minutes a revision in the release 1.1 run (runs/080).
    # ECO revision, into build/srme_eco/views/
    make views -j4 NUM_THREADS=2 VIEW_BUILD=build/srme_eco VIEW_NAME=srme_eco
 
+ECO revision masks
+~~~~~~~~~~~~~~~~~~
+
+The ECO revision is made from the base revision's spare cells, in metal and
+vias alone. Both revisions hold the same cells in the same places, fill
+included, so every layer up to and including the contacts is the same, and
+wafers held before Metal1 can be finished as either revision. Order the ECO
+revision's masks for the layers that the table gives as different. The table is
+written by ``scripts/gds_layers`` from the two GDS files of release 1.3
+(runs/086), and the ECO revision's own checks run the same script and fail if
+a layer below Metal1 differs.
+
+.. include:: eco_layers.inc
+
 The file names below are the base revision's, and the ECO revision's begin
 with ``srme_eco`` instead. Inside, every view keeps the routed database's cell
 name, so the GDS top cell, the LEF macro, the Liberty cell and the Verilog
@@ -206,23 +220,22 @@ Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from the views of release 1.2 (runs/084) for the base revision. The ECO
+from the views of release 1.3 (runs/086) for the base revision. The ECO
 revision's timing figures agree with them to within 1 ps, and its instance
-counts are given in parentheses.
+counts are the same, since it holds the same cells.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - checked against
-     - result in release 1.2
+     - result in release 1.3
    * - netlist
      - the database's ports, bit by bit, with their directions, and its
        instances of each master: in ``srme.v`` those that drive a signal, in
        ``srme_pg.v`` all
      - 257 port bits, and 259 with the supply pins, all match. ``srme.v`` has
-       44,347 instances (44,579) and ``srme_pg.v`` 142,825 (142,889), as the
-       database has.
+       45,663 instances and ``srme_pg.v`` 143,753, as the database has.
    * - abstract
      - the database's ports (name, direction, use and every shape), the die
        size, the obstruction of every routing layer below TopMetal2, and the
@@ -276,37 +289,37 @@ base revision, model less flat. The ECO revision's agree to within 0.1 ps.
      - clock-to-output, earliest
    * - ``func``
      - slow
-     - +0.1 ps
-     - -3.7 ps (``host_req``)
+     - -0.1 ps
+     - -3.8 ps (``host_req``)
      - -0.7 ps
      - -0.5 ps
    * - ``func``
      - typ
-     - -0.0 ps
-     - -1.9 ps (``host_req``)
+     - +0.0 ps
+     - -2.0 ps (``host_req``)
      - -0.7 ps
      - -0.5 ps
    * - ``func``
      - fast
-     - -0.0 ps
+     - +0.0 ps
      - -1.1 ps (``host_req``)
      - -0.7 ps
      - -0.5 ps
    * - ``shift``
      - slow
-     - +0.1 ps
-     - -3.7 ps (``host_req``)
+     - -0.1 ps
+     - -3.8 ps (``host_req``)
      - -0.7 ps
-     - -0.5 ps
+     - +0.7 ps
    * - ``shift``
      - typ
-     - +0.0 ps
-     - -1.9 ps (``host_req``)
+     - -0.0 ps
+     - -2.0 ps (``host_req``)
      - -0.7 ps
-     - -0.5 ps
+     - -0.4 ps
    * - ``shift``
      - fast
-     - -0.0 ps
+     - +0.0 ps
      - -1.1 ps (``host_req``)
      - -0.7 ps
      - -0.5 ps
@@ -375,15 +388,15 @@ puts on the port's net and the kit's cell LEF. It fails on a difference above
      - ``sg13g2_buf_8`` input
      - 0.7254
      - 0
-     - 82.577, of which 70.534 on Metal4
-     - 0.1805
+     - 83.082, of which 70.688 on Metal4
+     - 0.2527
    * - ``in_vdc[3]``
      - west
      - ``sg13g2_buf_1`` input, antenna diode
      - 0.1807
      - 2.0154
-     - 94.785, of which 90.373 on Metal3
-     - 0.2527
+     - 92.056, of which 89.271 on Metal3
+     - 0.1805
    * - ``host_rdata[0]``
      - south
      - ``sg13g2_buf_1`` output
@@ -399,7 +412,7 @@ puts on the port's net and the kit's cell LEF. It fails on a difference above
      - 3.791
      - 0.0722
 
-The figures are the base revision's from the views of release 1.2 (runs/084),
+The figures are the base revision's from the views of release 1.3 (runs/086),
 and the ECO revision has the same on these pins. Of the 103
 inputs, 35 reach an antenna diode inside the block in both revisions, and
 five (``in_angle[4:0]``) reach no cell, since the grid column and the 6-bit
@@ -449,17 +462,17 @@ model gives that delay on each clock pin, without derates.
      - insertion delay, fast
      - pin capacitance, slow
    * - ``clk``
-     - 2.74 to 4.05 ns
-     - 1.68 to 2.49 ns
-     - 1.09 to 1.65 ns
-     - 86 fF
+     - 2.75 to 4.06 ns
+     - 1.68 to 2.50 ns
+     - 1.09 to 1.63 ns
+     - 60 fF
    * - ``host_clk``
-     - 0.97 to 1.68 ns
-     - 0.63 to 1.06 ns
-     - 0.43 to 0.71 ns
-     - 189 fF
+     - 0.95 to 1.63 ns
+     - 0.61 to 1.02 ns
+     - 0.41 to 0.67 ns
+     - 167 fF
 
-These are the base revision's figures from release 1.2 (runs/084), the
+These are the base revision's figures from release 1.3 (runs/086), the
 earliest and latest of the rising and falling values. The ECO revision's agree
 with them to within 10 ps and 1 fF.
 
@@ -478,12 +491,12 @@ out the driver's delay into the pin capacitance, which your timer adds. With
 that driver the model gives flat timing. Your timer computes any driver's
 delay into the pin capacitance as one lumped load, while the block's input net
 has resistance, so a weaker driver on a long input net makes the model
-differ from flat timing. The drive inputs have large pins, up to 102 fF on
-``in_vdc``, ``in_gate`` and ``in_angle`` at the slow corner in release 1.2
-(runs/084). Drive them with a buffer at least as strong as ``sg13g2_buf_4``.
-``scan_en`` is a single buffer's input on both revisions, since the ECO takes
-the scan enables of its ``Vd`` flops from the buffered scan-enable net nearest
-them.
+differ from flat timing. The drive inputs have large pins, up to 135 fF on
+``in_vdc``, ``in_gate`` and ``in_angle`` at the slow corner in release 1.3
+(runs/086). Drive them with a buffer at least as strong as ``sg13g2_buf_4``.
+``scan_en`` is a single buffer's input on both revisions, since the ``Vd``
+flops are spare flops whose scan enables the base already takes from the
+buffered scan-enable net.
 
 Tie ``scan_en`` and ``test_mode`` to 0 in functional timing, as the ``func``
 models assume. Time scan shift with the ``shift`` models and drive both pins.
