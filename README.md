@@ -13,43 +13,47 @@ as a tall strip, four times as tall as wide.
 ![Routed srme, west SRAM column and the logic column east of it](runs/srme_routed.png)
 
 The ECO revision `srme_eco` adds the power devices' voltage drop `Vd`, a
-12-bit register at 0x0008, to the voltage selection (doc/eco.rst). Both
-revisions are handed over with GDS, netlists, an abstract LEF, Liberty models,
-SPEF and SDC, written by `make views` (doc/integration.rst).
+12-bit register at 0x0008, to the voltage selection (doc/eco.rst). The base
+layout carries a pool of 984 spare cells, and the ECO revision is made from
+them in metal and vias alone, so both revisions share every layer up to and
+including the contacts. Both revisions are handed over with GDS, netlists, an
+abstract LEF, Liberty models, SPEF and SDC, written by `make views`
+(doc/integration.rst).
 
 ## Targets and results
 
 The RTL was frozen at commit 2ec4f2f (runs/003) and changed once since, at
 d7be399, for design review R16 (runs/005). The base revision `srme` and the ECO
-revision `srme_eco` (the customer's functional ECO, run on the base's routed
-database by `flow/eco.tcl`) come from release 1.2: one `make signoff` at commit
-773cb44 from a clean checkout, with an empty build folder and an empty `HOME`,
-then `make release` (runs/084). Each figure below is from that run unless a row
-names another.
+revision `srme_eco` (the customer's functional ECO, made in metal and vias on
+the base's routed database by `flow/eco.tcl`) come from release 1.3: one `make
+signoff` at commit 7a0bb7a from a clean checkout, with an empty build folder and
+an empty `HOME`, then `make release` (runs/086). Each figure below is from that
+run unless a row names another.
 
 | target | specification | `srme` | `srme_eco` |
 |---|---|---|---|
-| model clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.26 ns | setup slack +0.367 ns (slow), +3.339 ns (fast) | +0.352 ns (slow), +3.342 ns (fast) |
-| hold | fast corner too, uncertainty 50 ps | +0.081 ns (fast), +0.166 ns (slow) | +0.074 ns (fast), +0.160 ns (slow) |
+| model clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, OCV 5%, uncertainty 0.26 ns | setup slack +0.424 ns (slow), +3.315 ns (fast) | +0.419 ns (slow), +3.317 ns (fast) |
+| hold | fast corner too, uncertainty 50 ps | +0.070 ns (fast), +0.161 ns (slow) | +0.070 ns (fast), +0.155 ns (slow) |
 | step | 8 cycles, 14.375 million steps per second | 8 cycles, 14.376 million steps per second | 8 cycles, 14.376 million steps per second |
 | host clock | 50 MHz, asynchronous, 10 ns port budgets | sdc, constrained, exceptions and crossings checks pass | same |
-| drive input, model output | west 3.9 ns, east 3.5 ns | budgets met, port skew 0.185 ns | budgets met, port skew 0.197 ns |
-| scan shift | 25 MHz, full scan | setup +23.99 ns in `shift`; 8 chains, 383 or 384 flops on chains 0 to 6, 93 on chain 7 | setup +23.95 ns in `shift`; the 12 `Vd` flops join chain 2 (395 flops) |
-| clock tree | spread of `clk` at most 0.5 ns at slow (SRAMs' early clock aside) | 0.420 ns slow, SRAMs 0.73 to 0.83 ns ahead of their capture flops (`scripts/clock_report`) | 0.411 ns slow |
+| drive input, model output | west 3.9 ns, east 3.5 ns | budgets met, port skew 0.284 ns | budgets met, port skew 0.285 ns |
+| scan shift | 25 MHz, full scan | setup +23.85 ns in `shift`; 8 chains, 386 or 387 flops on chains 0 to 6 (the 24 spare flops among them), 93 on chain 7 | setup +23.81 ns in `shift`; the same chains, the 12 `Vd` flops being spare flops on them |
+| clock tree | spread of `clk` at most 0.5 ns at slow (SRAMs' early clock aside) | 0.406 ns slow, SRAMs 0.73 to 0.84 ns ahead of their capture flops (`scripts/clock_report`) | 0.443 ns slow, the base's tree (frozen) |
 | size | about 31,000 cells planned; corrected to the measured size at FRAC_W = 6 | 40,068 synthesized cells (36,668 without 3,392 tie cells and 8 port buffers) | 40,236 synthesized cells (36,836 logic cells) |
 | SRAMs | twelve 512x32 | twelve, 956,638.8 um2 | unchanged (frozen) |
-| outline | four times as tall as wide from 52% starting utilization | die 840.96 x 3,363.84 um (2,828,855 um2), 52.07% starting, 55.9% routed | same outline (frozen) |
+| outline | four times as tall as wide from 52% starting utilization | die 840.96 x 3,363.84 um (2,828,855 um2), 52.07% starting, 56.4% routed | same outline (frozen) |
 | layers | Metal1 to TopMetal1, TopMetal2 is the chip's | nothing on TopMetal2 | same |
-| static IR drop | 3% per rail | 0.055% (0.66 mV), fed over the TopMetal1 pins | 0.055% (0.66 mV) |
-| power | at most 16.2 mW on the workload, 4.5 mW of it in the clock tree | 15.42 mW on the workload, 3.70 mW in the clock tree (release 1.1: 17.68 and 5.95) | 15.52 mW, 3.73 mW in the clock tree |
+| static IR drop | 3% per rail | 0.066% (0.80 mV), fed over the TopMetal1 pins | 0.067% (0.80 mV) |
+| power | at most 16.2 mW on the workload, 4.5 mW of it in the clock tree | 15.66 mW on the workload, 3.80 mW in the clock tree (release 1.2: 15.42 and 3.70) | 15.69 mW, 3.81 mW in the clock tree (0.03 mW over the base) |
 | DRC, LVS, antennas | kit decks, no waiver | 0, 0, 0 | 0, 0, 0 |
-| ECO cells | at most 300 added or moved; clock tree and SRAMs frozen | | 284 added, 0 moved, 0 resized, 52 removed; `frozen` passes (ports, pins, pin order, outline, clock tree) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 95% in `make signoff` and 100% in `make release` |
+| ECO cells | at most 300 added or moved; clock tree and SRAMs frozen | 984 spare cells and 289 spare ties in the layout | 0 added, 0 moved, 0 resized, 0 removed (fill included); `frozen` passes with `placement` and `base_layers` |
+| ECO masks | metal and via layers only, every layer below Metal1 shared | | Activ, GatPoly, Cont, pSD and NWell identical to the base; Metal1 to TopMetal1 and Via1 to TopVia1 differ (`scripts/gds_layers`) |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% in `make signoff` and 100% in `make release` | 96.7%, 100% |
 | coverage | 90% of lines and branches | 98.6% lines, 97.2% branches | 98.7% lines, 97.2% branches |
 
 ## Status
 
-Both revisions are signed off: the release 1.2 run (runs/084) ended with
+Both revisions are signed off: the release 1.3 run (runs/086) ended with
 `SIGNOFF PASS srme` and `SIGNOFF PASS srme_eco`, and every own check passed on
 both. `signoff/pending` is empty. `make release` (`signoff run --release` and
 the layout digests) then passed on both, and a second build of the same commit
@@ -65,29 +69,37 @@ What is known and left as it is:
   (runs/081); the mutant survives that too. Its equivalence is argued from
   the RTL, not proved.
 - Control mutant 97 (`port_capture` held at 1 in the capture enable of lane
-  C's even current bank) survived in the ECO revision's `make signoff` run of
-  release 1.2, as in the base's of release 1.1, because the command's analysis
-  that sets such a mutant aside did not finish there. It was set aside in the
-  base's run and in `make release`. It only reloads the capture register from
-  an SRAM output that still holds the last word read.
+  C's even current bank) survived in the base's `make signoff` run of release
+  1.3, as in the ECO revision's of release 1.2 and the base's of release 1.1,
+  when the command's analysis that sets such a mutant aside did not finish.
+  It was set aside in the ECO revision's run and in the base's `make release`. It only reloads the
+  capture register from an SRAM output that still holds the last word read.
+- The spare pool's ties join spares up to about 1 mm apart in the column
+  region, since a tie takes the next eight inputs in the order the spares are
+  laid out. Ties placed within 20 um of their spares (385 in place of 289) left
+  two cells overlapping at the legalizer of the routed repair, and the change
+  was taken back (runs/085). The longest net that the ECO rerouted is such a
+  tie net (1,176 um); its longest signal net is `negative_vdc[5]` (837 um).
+- The ECO's routing moved neighbouring wires: a base path beside it lost
+  0.07 ns in a trial, and the routed repair of the base therefore repairs
+  setup to +0.4 ns. The spread of `clk` reads 0.443 ns on the ECO layout
+  against 0.406 ns on the base, with the same tree.
+- Gates of the old cones that the ECO leaves without loads stay in place (95);
+  the inputs of those without a spare tie within 100 um (122 inputs) stay on
+  their nets and switch with them.
+- The pool serves logic and ungated `clk` registers near the regions that the
+  specification names. A change that needs a `host_clk` register, a gated
+  register or a register outside lane B needs new front-end masks.
 - Releases 1.0 and 1.1 do not repeat: `optimize_mirroring` decided the
   orientation of five clock buffers differently between runs on the same
   inputs (runs/080). Since commit 90c4582 the flow leaves it out. Two builds
   of one commit from empty build folders at 8 threads give the same DEF and GDS
-  for both revisions (runs/082, and release 1.2 in runs/084), and `make
-  release` holds the layout to `runs/release_digests.txt`.
-- The sign-off's `clock_skew_ns` figure is 0.531 ns in release 1.2 (0.414 ns in
-  release 1.1), while the spread of the register clock pins of `clk` that the
-  specification limits is 0.420 ns. The clock pin slew at the typical corner is
-  126 ps against the command's 150 ps (104 ps in release 1.1), since the trees
-  are built from smaller buffers.
-- The ECO uses 284 of the 300 cells it may add or move. The copied cones are
-  mapped again for fewest cells and dead gates of the old cones are reused in
-  place (doc/eco.rst), without which the count would be over 300.
-- The clock tree's balancing delay now costs 0.62 mW (1.90 mW in release
-  1.1), 0.37 mW of it in 98 cells ahead of ungated branches and taps, which
-  pulse on every cycle (runs/084). The spread of `clk` is limited by a few
-  leaves far from their clock gate.
+  for both revisions (runs/082, runs/084 and runs/086), and `make release`
+  holds the layout to `runs/release_digests.txt`.
+- The sign-off's `clock_skew_ns` figure is 0.498 ns in release 1.3 (0.531 ns in
+  release 1.2), while the spread of the register clock pins of `clk` that the
+  specification limits is 0.406 ns. The clock pin slew at the typical corner is
+  121 ps against the command's 150 ps.
 - Most `host_clk` flops are placed in the foot of lane A rather than in the
   south region.
 - IR drop is fed over all the block's TopMetal1 pins (the command's default);
@@ -99,7 +111,8 @@ by branch (runs/042), balanced scan chains and shared tie cells (runs/043), the
 ECO on the routed base (runs/050), release 1.0 (runs/060), the bench's build
 time (runs/070), release 1.1 (runs/080), the bench's check of read data
 held through the acknowledge (runs/081), the flow made to repeat (runs/082),
-the clock tree's power (runs/083) and release 1.2 (runs/084).
+the clock tree's power (runs/083), release 1.2 (runs/084), the spare cell pool
+and the metal-only ECO (runs/085) and release 1.3 (runs/086).
 
 ## Releases
 
@@ -108,13 +121,14 @@ the clock tree's power (runs/083) and release 1.2 (runs/084).
 | 1.0 | ab14642 | runs/060 | first release of `srme` and `srme_eco` |
 | 1.1 | c0b48bf | runs/080 | views for chip integration: antenna data and a whole-outline obstruction in the abstract, Liberty models for `func` and `shift` at slow, typical and fast with the block's OCV, a netlist without fill cells and diodes. Same RTL, constraints and flow. The layout was rebuilt and differs from 1.0's in five clock buffers' orientation and the routing that follows |
 | 1.2 | 773cb44 | runs/084 | clock power: delay behind the clock gates and in delay cells, trees of `sg13g2_buf_2` and `sg13g2_buf_4`, the SRAMs' lead held at their capture flops (15.42 mW, 3.70 mW in the clock tree). A flow without `optimize_mirroring`, whose layout repeats and is held to committed digests. The ECO revision's `scan_en` keeps the base's pin load. Same RTL and constraints |
+| 1.3 | 7a0bb7a | runs/086 | a pool of 984 spare cells (816 gates of 14 types, 96 buffers, 24 delay cells, 24 diodes, 24 scan flops on three lane-B clock leaves) and 289 ties in the base, laid by region from the data flow; the ECO revision made from them in metal and vias alone, with the same cells and fill as the base; the routed repair takes setup to +0.4 ns and repairs slew again on the extracted layout. Same RTL and constraints |
 
 Cell counts: sign-off's size check counts every standard cell of the
 synthesized netlist (40,068, SRAMs aside). The figure of 36,668 leaves out the
 3,392 tie cells and 8 port buffers of that same netlist. The placed and routed
-block holds more (44,347 cells besides fill and diodes in release 1.2), since placement shares the
-ties (1,045 left) and the clock tree, its balancing pads and the repairs add
-cells.
+block holds more (45,924 cells besides fill in release 1.3, the spare pool
+included), since placement shares the ties (1,045 left) and the clock tree,
+its balancing pads, the repairs and the spare pool add cells.
 
 The SDC sets no clock-path slew limit, so no own clock-slew script stands
 beside the command's typical-corner check.
@@ -126,8 +140,8 @@ compares the committed vectors with the generator, and runs the installed
 `signoff` command on the bench, its mutants and coverage. `.ci/run` runs it,
 then the ECO revision's patches, model and bench, the flow through placement
 with its checks, the floorplan check and `signoff run --early` on the placed
-database (about 18 minutes at 8 threads, measured on a clean clone of commit
-7df3397 with an empty `HOME`).
+database (about 16 minutes at 8 threads, measured on a clean clone of commit
+eb6c835 with an empty `HOME` while a release run shared the machine).
 
 | command | what it does |
 |---|---|
