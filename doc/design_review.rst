@@ -11,7 +11,10 @@ R30 from an independent review of the ECO plan, R31 to R41 from a review
 of the clock tree's delay plan (specification, section Clock tree) held with
 the specification alone, and R42 to R53 from a review of the spare cell pool
 and the metal-only ECO (specification, sections Spare cells and ECO revision
-(srme_eco)), held with the requirements, the specification and the ECO plan. Later work that changes the architecture is reviewed
+(srme_eco)), held with the requirements, the specification and the ECO plan,
+and R54 to R63 from a review of the boundary buffers and the local spare ties
+(specification, sections Boundary buffers, Spare cells and Clock tree), held
+with the requirements, the specification and the ECO plan. Later work that changes the architecture is reviewed
 in the same way and adds rows here.
 
 .. list-table::
@@ -469,3 +472,102 @@ in the same way and adds rows here.
        power split and the power check give both figures.
      - ``scripts/clock_power`` and sign-off's power check on both revisions
        (runs/086)
+   * - R54
+     - The model's setup and hold values are single numbers written for the
+       constraints' ``sg13g2_buf_4``. With an ``sg13g2_buf_1`` in the chip the
+       boundary buffer sees a slower edge and slows by about 0.6 ps for each ps
+       of input slew, which a scratch timing of the reviewer's put at 12 ps of
+       setup with 4.4 fF at the pin. The plan also did not say how the derates
+       enter the model.
+     - high
+     - The derates are already in the model (the derated delays are written
+       into its checks, and the check applies the derates at the top). The
+       views' port check now times every input with both drivers and fails
+       beyond 10 ps, so the weak driver's figure is measured on the layout.
+     - the views' port check with ``sg13g2_buf_4`` and ``sg13g2_buf_1`` on
+       both revisions (runs/087)
+   * - R55
+     - The pin table assumed 0.11 fF per um of wire from one 13 um net. The
+       platform's layer values give about 0.19 fF per um at the slow corner,
+       and 40 um of that with an ``sg13g2_buf_4`` is 11.1 fF against the
+       10 fF bar, and 15.6 fF at ``clk``.
+     - high
+     - Each buffer takes the free site nearest its pin, which in the first
+       layout lay at most 24.4 um away (east edge), and the table gives the
+       measured figures. ``scripts/check_pin_cap`` measures the routed pins.
+     - ``scripts/check_pin_cap`` on both revisions (runs/087)
+   * - R56
+     - Repair can size a boundary buffer up. An input's buffer would then
+       present more than the bar, and a fixed buffer sized up where it stands
+       overlaps its neighbour.
+     - high
+     - Seen in the first layout: the routed repair sized 57 output buffers up
+       at the east edge, and its legalizer stopped (DPL-0033). Each
+       legalization now frees a boundary buffer whose cell differs from the
+       planned one and fixes it again after. The ports' nets are don't-touch,
+       so nothing is put between pin and buffer. The buffers themselves stay
+       free, because ``repair_design`` stops on a net whose load is a
+       don't-touch cell (RSZ-3006, also seen).
+     - ``scripts/check_pin_cap`` on both revisions, which measures every
+       input and checks each buffer's place and fixing (runs/087)
+   * - R57
+     - ``buffer_ports`` skips clock ports, ports held by case analysis and
+       ports without loads, so ``clk``, ``host_clk``, the scan controls and
+       ``in_angle[4:0]`` would keep no buffer.
+     - medium
+     - The flow step makes the two clock roots itself, frees ``scan_en`` and
+       ``test_mode`` from case analysis before ``buffer_ports`` (as before),
+       gives each unused input a don't-touch buffer of its own, and stops on
+       any port without exactly one buffer.
+     - the boundary step's own stop, and ``scripts/check_pin_cap``, which
+       counts all 257 ports by group (runs/087)
+   * - R58
+     - Scan stitching after the boundary buffers would wire a chain's first
+       flop straight to its ``scan_in`` pin.
+     - high
+     - None needed: global placement stitches the chains before
+       ``buffer_ports``, so the scan ports get their buffers like the rest.
+     - ``scripts/check_pin_cap`` (scan group) and the scan shift simulation
+       on both revisions
+   * - R59
+     - The opening in lane B's gap admits any cell, and its rows may carry
+       rails that join no supply strap.
+     - medium
+     - Every unfixed cell that a repair leaves in the SRAM column, the
+       opening included, moves to the column's east edge, and the floorplan
+       check allows only port buffers there. The gap's rows take the core
+       grid's followpins like every other row.
+     - floorplan check in CI, sign-off's grid, IR and LVS checks (runs/087)
+   * - R60
+     - The ``clk`` root buffer adds a stage to every clock path, which the
+       output budgets might not allow for.
+     - low
+     - None: port budgets count from the mean clock arrival at the
+       registers, so a stage common to every register cancels. The spread
+       and the SRAM lead are unchanged for the same reason.
+     - sign-off's port slack and ``scripts/clock_report`` (runs/087)
+   * - R61
+     - The documents disagreed on the dead old-cone inputs (tied where a slot
+       is free, or left), and ties within 100 um of a gate can grow a tie net
+       well past 100 um.
+     - medium
+     - The ECO plan now ties each such input to the tie of the pool or of
+       the logic whose net grows least while it spans at most 100 um, and
+       lists every input left untied.
+     - the ECO's log, and ``scripts/check_spare_ties`` on the ECO revision
+       (runs/087)
+   * - R62
+     - A future cone that starts at an input port would add a load to the
+       port's net.
+     - low
+     - The ECO script hands such a cone the output of the port's boundary
+       buffer and stops on a cone that would drive an output's net.
+     - ``scripts/check_pin_cap`` on the ECO revision
+   * - R63
+     - Placing the base again changes every layer, so wafers held from
+       release 1.3 cannot take the new ECO metal.
+     - low
+     - The specification says that the shared front end holds within one
+       release.
+     - ``scripts/gds_layers`` between the base and ECO revisions of one
+       release

@@ -337,8 +337,15 @@ ABC's ``cec`` before it is used.
   still unplaced are placed again after each step. The scratch cells are
   removed, and the ECO stops if a gate finds no spare.
 * Gates of the old cones that lose every load and are not reused stay in
-  place. Their inputs move to a spare tie within 100 um that has a free slot,
-  so that they stop switching, and stay on their nets where no tie is near.
+  place. Each of their inputs that live logic drives moves to the tie, of the
+  pool or of the logic, whose net grows least while it keeps at most eight
+  loads and spans at most 100 um (half the perimeter of its pins' box), so that
+  they stop switching. An input driven by another such gate stays, since that
+  gate's inputs are tied. An input that finds no tie stays on its net, and the
+  script lists it.
+* A cone that starts at an input port takes the output of the port's boundary
+  buffer, since the port's own net holds only that buffer. The script stops
+  on a cone that would drive an output port's net.
 * Each new register takes a spare flop on the ungated lane-B leaves. Its
   clock, reset, scan enable and scan link are the base's, and the script
   checks that its reset is the reset tree that the ECO netlist gives it.

@@ -196,8 +196,9 @@ corners of the kit. Each library is named after its file and its corner.
 The ECO revision's libraries begin with ``srme_eco_`` in the same way. Every
 model's cell is ``srme``, so load one mode's models at a time.
 
-A model is written from its mode's constraint file with an ``sg13g2_buf_4``
-on every data input and a sharp edge at both clock pins. In ``func``,
+A model is written from its mode's constraint file with a sharp edge at both
+clock pins and, in place of the constraints' driver, a set input transition on
+every data input. In ``func``,
 ``scan_en`` and ``test_mode`` keep their case analysis at 0, because the chip
 ties them off in operation, so the ``func`` models have no arcs on them. In
 ``shift`` both are left free. ``srme_shift.sdc`` holds them at 1 by case
@@ -212,9 +213,14 @@ hold values come from the derated writes and every delay arc from the first.
 The ideal clocks serve the arcs from a port to the registers of the other
 clock (``scan_en`` and ``test_mode`` to ``host_clk`` in ``shift``), because
 the constraints bound those crossings without clock latency
-(``set_max_delay -ignore_clock_latency``). Each setup and hold value is finally moved from the
-driver's input to the pin, by the delay that the timer gives the
-``sg13g2_buf_4`` into the pin's capacitance as one lumped load.
+(``set_max_delay -ignore_clock_latency``). The derated and ideal-clock writes
+are made once for each of three input transitions (20, 50 and 80 ps at slow,
+13, 32 and 51 ps at typical, 9, 21 and 33 ps at fast), which span an
+``sg13g2_buf_16`` into 3 fF to an ``sg13g2_buf_1`` into 10 fF at that corner.
+Each setup and hold value is then a table over the data pin's transition
+(``constrained_pin_transition``), so your timer applies the block's
+sensitivity to your driver's edge. The values are linear in the transition to
+within 0.4 ps.
 
 Checks
 ~~~~~~
@@ -258,8 +264,9 @@ counts are the same, since it holds the same cells.
    * - timing model
      - the netlist's ports, and flat timing of the routed block with derates
        (below)
-     - 257 pins match in each of the six models, and every port figure is
-       within 4 ps
+     - 257 pins match in each of the six models. With ``sg13g2_buf_4`` every
+       port figure is within 4 ps, and with ``sg13g2_buf_1`` the check fails
+       (below).
    * - parasitics
      - none of their own
      - they are the parasitics that the constraint and timing model checks read
@@ -267,16 +274,25 @@ counts are the same, since it holds the same cells.
 The timing model check times each mode and corner twice: the routed block flat
 with its SPEF, and the Liberty model in a top that only wires its ports
 through. Both sides read the mode's constraints with each port delay set to
-zero on the port's own clock, an ``sg13g2_buf_4`` driving every data input,
-20 fF on every output, no driver on the clocks, and the mode's derates on the
-whole design, which is the setup that Using the timing model asks of you. In
-``shift`` neither side holds ``scan_en`` or ``test_mode`` by case analysis.
-Every input's setup and hold and every output's latest and earliest
-clock-to-output delay are compared (492 figures a corner in ``func``, 500 in
-``shift``). The check fails beyond 20 ps (``VIEW_MARGIN_PS``), which is less
-than half the hold uncertainty. It writes the worst difference of each kind to
-``srme_ports.txt`` in the views' work folder, and the table gives them for the
-base revision, model less flat. The ECO revision's agree to within 0.1 ps.
+zero on the port's own clock, 20 fF on every output, no driver on the clocks,
+and the mode's derates on the whole design, which is the setup that Using the
+timing model asks of you. In ``shift`` neither side holds ``scan_en`` or
+``test_mode`` by case analysis.
+
+Each side is timed once for every driver in ``VIEW_CHECK_DRIVERS``, which is
+placed on every data input in turn. The first is the constraints' own
+``sg13g2_buf_4``, for which the model is written, and the check stops if the
+constraints name another cell. The second, ``sg13g2_buf_1``, stands for a weak
+driver in the chip. Every input's setup and hold and every output's latest and
+earliest clock-to-output delay are compared for each driver (492 figures a
+corner and driver in ``func``, 500 in ``shift``), and the check fails beyond
+10 ps (``VIEW_MARGIN_PS``) for any of them. Each mode and corner has a report
+of its own in the views' work folder (for example ``srme_ports_func_slow.txt``,
+or ``.failed`` where it fails) with the three worst figures of each kind for
+each driver and every figure beyond the margin. ``srme_ports.txt`` collects
+the worst difference of each kind for each mode, corner and driver. The table
+gives them for the base revision with ``sg13g2_buf_4``, model less flat. The
+ECO revision's agree to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +361,15 @@ were run on the release 1.0 layout.
 - A fast model written with the slow and fast corners loaded together failed
   at all 308 output figures (``scan_out[3]`` read 6.296 ns against 2.427 ns
   flat), which is why each corner has a session of its own.
+- With an ``sg13g2_buf_1`` on every data input, release 1.3 fails in both
+  modes at every corner. The worst is ``in_vdc[8]`` (135 fF), by -136.3 ps of
+  setup and +106.1 ps of hold at slow, -70.7 and +53.8 ps at typ, and -40.6
+  and +30.2 ps at fast. All 34 drive inputs that reach a cell fail at each
+  corner, and at slow seven register port inputs of 6.9 to 9.0 fF fail as
+  well (``host_addr[10]`` by -16.0 ps of setup). The model's setup and hold
+  values do not follow the input slew, while the first buffer inside slows
+  with the weaker driver's edge, by 16 ps behind ``host_addr[10]`` and 134 ps
+  behind ``in_vdc[8]``.
 
 Antenna data
 ~~~~~~~~~~~~

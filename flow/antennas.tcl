@@ -85,7 +85,7 @@ proc repair_antennas_in_channels {stage args} {
     }
     if {!$removed} { error "antennas: repair failed: $result" }
     puts "antennas: removed $removed diodes that found no place"
-    detailed_placement
+    legalize
     if {$stage eq "grt"} {
       global_route -verbose
       repair_antennas sg13g2_antennanp -jumper_only -iterations 3
@@ -126,7 +126,7 @@ proc add_checked_diodes {stage report} {
     [$diode findITerm A] connect [$iterm getNet]
     incr added
   }
-  detailed_placement
+  legalize
   set joined [restore_fences $fences]
   puts "antennas: $added diodes put beside the pins that check_antennas reports, $joined cells joined the fences"
   return $added

@@ -137,6 +137,51 @@ proc channel_members {pair} {
   return $members
 }
 
+# The one buffer on each port's net, fixed beside its pin at global placement
+proc boundary_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] { lappend found [$iterm getInst] }
+  }
+  return [lsort -unique $found]
+}
+
+# Keep setup repair from sizing the boundary buffers. The flag is lifted again after, because repair_design
+# stops (RSZ-3006) on a net whose load is a don't-touch cell.
+proc protect_boundary {held} {
+  foreach inst [boundary_buffers] {
+    if {![string match unused_input_* [$inst getName]]} { $inst setDoNotTouch $held }
+  }
+}
+
+# Legalize with every boundary buffer that a repair resized free to move. Sized up where it stands fixed, such
+# a buffer overlaps its neighbour or the core edge, and the legalizer cannot move it (DPL-0033).
+proc legalize {} {
+  set freed {}
+  foreach inst [boundary_buffers] {
+    set planned [expr {[$inst getName] eq "clk_root_buffer" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] getName] eq $planned} continue
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
+  }
+  if {[llength $freed]} { puts "legalize: [llength $freed] resized boundary buffers free to move: [join [lmap inst $freed {$inst getName}]]" }
+  detailed_placement
+  fix_boundary
+}
+
+# Fix every boundary buffer again. A repair's check whether it can remove a buffer sets the buffer placed, even
+# where it keeps the buffer (seen at global route on three output buffers).
+proc fix_boundary {} {
+  set fixed 0
+  foreach inst [boundary_buffers] {
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+  return $fixed
+}
+
 # The SRAM column east edge and the bottom of its blocked span, in database units
 proc column_bounds {} {
   set block [ord::get_db_block]

@@ -36,8 +36,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off clk"
 
-# Move each clock gate to the mouth of its registers, so the gated tree stays short and the gate joins their region
-set clock_net [[$block findBTerm clk] getNet]
+# Move each clock gate to the mouth of its registers, so the gated tree stays short and the gate joins their region.
+# The trunk starts at the root buffer beside the clk pin.
+set clock_net [[[$block findInst clk_root_buffer] findITerm X] getNet]
 lassign [column_bounds] column_x1 column_y0
 set moved 0
 foreach iterm [$clock_net getITerms] {
@@ -55,12 +56,13 @@ foreach iterm [$clock_net getITerms] {
   $gate setLocation $x [expr {$sum_y / [llength $sinks]}]
   incr moved
 }
-detailed_placement
+legalize
 puts "cts: $moved clock gates moved beside their registers"
 
 # Sort the loads of clk by region
 set loads [dict create S {} a {} b {} c {}]
 foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
   dict lappend loads [region_of [$iterm getInst]] $iterm
 }
 dict for {region iterms} $loads { puts "cts: clk region $region has [llength $iterms] direct loads" }
@@ -167,7 +169,7 @@ foreach leaf $eco_leaves {
 
 # Build the leaf trees under the taps, host_clk and every clock gate. The ECO leaves are left as built.
 set tree_nets [lmap net $tap_nets {$net getName}]
-lappend tree_nets [[[$block findBTerm host_clk] getNet] getName]
+lappend tree_nets [[[[$block findInst host_clk_root_buffer] findITerm X] getNet] getName]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
@@ -282,16 +284,17 @@ timing_summary cts_tree
 
 # Repair setup at the slow corner with the voltage reserve held back, and hold at both with a small margin
 reserve_voltage_slack
-repair_timing -setup -skip_pin_swap -max_passes 200
+protect_boundary 1
+repair_timing -setup -skip_buffer_removal -skip_pin_swap -max_passes 200
+protect_boundary 0
 release_voltage_slack
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 evict_from_column cts
-detailed_placement
-
+legalize
 # Set each SRAM's lead again, since the hold repair and the moves out of the SRAM column shift capture flops by up
 # to 0.17 ns
 sram_leads cts 0.68 0.84 {estimate_parasitics -placement}
-detailed_placement
+legalize
 if {[catch {check_placement -verbose -report_file_name $build/reports/cts_check.rpt} message]} {
   error "cts: illegal placement: $message"
 }

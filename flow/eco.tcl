@@ -113,10 +113,17 @@ proc eco_pin_net {name pin} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $name/$pin drives no net in the base layout" }
   return [$iterm getNet]
 }
+# An input port drives only its boundary buffer, so the cones take the buffer's output
 proc eco_port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco: no port $name" }
-  return [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT"} { error "eco: port $name is no input" }
+  set iterms [[$bterm getNet] getITerms]
+  set buffer [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "eco: input $name reaches no single boundary buffer"
+  }
+  return [[$buffer findITerm X] getNet]
 }
 proc eco_cell {name master} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -334,43 +341,74 @@ if {[llength $new_cells]} {
   error "eco: the pool has no free cell for [llength $new_cells] gates: $missing"
 }
 
-# Tie the inputs of the old-cone gates that are left without loads to the nearest spare tie with a free slot
-# within 100 um, so that they stop switching with their old inputs
-set spare_ties {}
+# Tie the inputs of the old-cone gates that are left without loads where live logic drives them, so that they
+# stop switching with their old inputs. Each takes the tie, of the pool or of the logic, whose net grows least and stays within 100 um (half
+# the perimeter of its pins' box) with at most 8 loads.
+set tie_nets {}
 foreach inst [$block getInsts] {
-  if {![string match spare_tie_* [$inst getName]] || [string match spare_tie_net_* [$inst getName]]} continue
-  set net [[$inst findITerm L_LO] getNet]
-  if {$net ne "NULL"} { dict set spare_ties [$net getName] [cell_centre $inst] }
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      lappend xs $pin_x
+      lappend ys $pin_y
+    }
+    dict set tie_nets [$net getName] [list [llength [input_loads $net]] [tcl::mathfunc::min {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
 }
+proc net_span {x0 y0 x1 y1} { return [expr {$x1 - $x0 + $y1 - $y0}] }
 set tied 0
-set untied 0
+set inner 0
+set untied {}
 dict for {name master} $dead {
   if {[dict exists $used $name]} continue
   set inst [$block findInst $name]
-  lassign [cell_centre $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+
+    # An input driven by another dead gate stays, since that gate's own inputs are tied
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_name [[$driver getInst] getName]
+      if {[dict exists $dead $driver_name] && ![dict exists $used $driver_name]} {
+        incr inner
+        continue
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
     set best ""
-    set best_distance [um 100.0]
-    dict for {tie_net centre} $spare_ties {
-      lassign $centre tie_x tie_y
-      set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
-      if {$distance < $best_distance && [llength [input_loads [$block findNet $tie_net]]] < 8} {
+    set best_growth 0
+    dict for {tie_net entry} $tie_nets {
+      lassign $entry loads x0 y0 x1 y1
+      if {$loads >= 8} continue
+      set span [net_span [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      if {$span > [um 100.0]} continue
+      set growth [expr {$span - [net_span $x0 $y0 $x1 $y1]}]
+      if {$best eq "" || $growth < $best_growth} {
         set best $tie_net
-        set best_distance $distance
+        set best_growth $growth
       }
     }
     if {$best eq ""} {
-      incr untied
+      lappend untied "$name/[[$iterm getMTerm] getName]"
       continue
     }
     $iterm disconnect
     $iterm connect [$block findNet $best]
+    lassign [dict get $tie_nets $best] loads x0 y0 x1 y1
+    dict set tie_nets $best [list [incr loads] [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
     incr tied
   }
 }
-puts "eco: $tied inputs of old-cone gates without loads tied low, $untied left on their nets for want of a tie within 100 um"
+foreach pin $untied { puts "eco: $pin left on its net, no tie within 100 um has a free load" }
+set untied [llength $untied]
+puts "eco: $tied inputs of old-cone gates without loads tied low, $inner driven by such gates, $untied left on their nets"
 
 # Check that each new register's spare flop is on the reset tree that the ECO netlist gives it
 proc tree_nets {root} {

@@ -5,6 +5,9 @@ read_design 10_repair
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
+# Fix the boundary buffers that a repair left placed
+puts "final: [fix_boundary] boundary buffers fixed again"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $build/final.odb.tmp
 write_def $build/final.def

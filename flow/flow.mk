@@ -99,7 +99,7 @@ $(BUILD)/4_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,pdn,$(OPENROAD) -log $(LOGS)/4_pdn.log $(FLOW_DIR)/pdn.tcl)
 
 $(STAMPS)/place_global: $(BUILD)/4_pdn.odb FORCE
-	$(call stamp,$< $(COMMON) $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_mode.tcl,SOUTH=$(SOUTH_HEIGHT) DENSITY=$(PLACE_DENSITY) TIMING=$(GPL_TIMING_DRIVEN) WIRE=$(MAX_WIRE_LENGTH) THREADS=$(NUM_THREADS))
+	$(call stamp,$< $(COMMON) $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/boundary.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_mode.tcl,SOUTH=$(SOUTH_HEIGHT) DENSITY=$(PLACE_DENSITY) TIMING=$(GPL_TIMING_DRIVEN) WIRE=$(MAX_WIRE_LENGTH) THREADS=$(NUM_THREADS))
 
 $(BUILD)/5_place_global.odb: $(STAMPS)/place_global
 	$(call run_stage,place_global,$(OPENROAD) -log $(LOGS)/5_place_global.log $(FLOW_DIR)/place_global.tcl && \

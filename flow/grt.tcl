@@ -22,7 +22,7 @@ timing_summary grt_routed
 # at the SRAM channels and along the trunk
 # The legalizer must know the rows before insert_buffer places a pad, or it stops (SIGFPE in pointOffMacro).
 source $::env(FLOW_DIR)/clock_balance.tcl
-detailed_placement
+legalize
 balance_branches grt {estimate_parasitics -global_routing} 2 0.1 0.09
 
 # Repair slew and capacitance on the routed lengths, keeping a fifth of each limit in hand
@@ -33,12 +33,13 @@ repair_design -slew_margin 20 -cap_margin 20
 # Repair setup and hold on global-route parasitics, with the voltage reserve held back
 # Hold keeps 0.1 ns in hand, since sign-off's fast corner with minimum RC read a scan input path 0.09 ns worse.
 reserve_voltage_slack
-repair_timing -setup -skip_pin_swap -max_passes 100
+protect_boundary 1
+repair_timing -setup -skip_buffer_removal -skip_pin_swap -max_passes 100
+protect_boundary 0
 release_voltage_slack
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 evict_from_column grt
-detailed_placement
-
+legalize
 # Route again from scratch, because the incremental route after repair and eviction stopped with GRT-0228
 global_route -congestion_report_file $build/reports/grt_congestion_repair.rpt -verbose
 

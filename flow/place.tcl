@@ -5,7 +5,7 @@ read_constraints $::env(SDC_FUNC)
 set_placement_rc
 
 # Legalize
-detailed_placement
+legalize
 estimate_parasitics -placement
 timing_summary place_legal
 
@@ -13,12 +13,14 @@ timing_summary place_legal
 # Keep a fifth of each limit in hand, since sign-off reads the routed wires with 12% more capacitance.
 repair_design -slew_margin 20 -cap_margin 20
 reserve_voltage_slack
-repair_timing -setup -skip_pin_swap -max_passes 200
+protect_boundary 1
+repair_timing -setup -skip_buffer_removal -skip_pin_swap -max_passes 200
+protect_boundary 0
 release_voltage_slack
 
 # Keep repair buffers out of the SRAM column and legalize again
 evict_from_column place
-detailed_placement
+legalize
 if {[catch {check_placement -verbose -report_file_name $build/reports/place_check.rpt} message]} {
   error "place: illegal placement: $message"
 }

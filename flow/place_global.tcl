@@ -28,8 +28,19 @@ dict for {lane kinds} $banks {
   }
 }
 lappend edges $column_y1
+
+# Leave the west end of lane B's gap open for the drive inputs' boundary buffers
+set gap_y0 [[[dict get $banks b current odd] getBBox] yMax]
+set gap_y1 [[[dict get $banks b torque even] getBBox] yMin]
+set gap_x1 [expr {$column_x0 + [um 30.0]}]
 foreach {bottom top} [lsort -integer $edges] {
-  odb::dbBlockage_create $block $column_x0 $bottom $column_x1 $top
+  if {$bottom < $gap_y0 && $top > $gap_y1} {
+    odb::dbBlockage_create $block $column_x0 $bottom $column_x1 $gap_y0
+    odb::dbBlockage_create $block $gap_x1 $gap_y0 $column_x1 $gap_y1
+    odb::dbBlockage_create $block $column_x0 $gap_y1 $column_x1 $top
+  } else {
+    odb::dbBlockage_create $block $column_x0 $bottom $column_x1 $top
+  }
 }
 
 # Fence each channel for its pair's capture flops, wrapper gates and ties, and move them to their pins
@@ -230,8 +241,9 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Buffer ports and repair slew, capacitance and fanout
-buffer_ports -inputs -outputs
+# Buffer every port, fix the buffers beside their pins, and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+source $::env(FLOW_DIR)/boundary.tcl
 estimate_parasitics -placement
 set wire_limit [expr {$::env(MAX_WIRE_LENGTH) > 0 ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
 repair_design {*}$wire_limit

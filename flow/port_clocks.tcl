@@ -324,7 +324,7 @@ foreach inst [$port_block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend port_locked $inst
 }
-detailed_placement
+legalize
 foreach inst $port_locked { $inst setPlacementStatus PLACED }
 puts "port_clocks: [llength $port_changed] new or resized cells legalized"
 

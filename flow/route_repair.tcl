@@ -58,7 +58,9 @@ lift_early_branches route_repair 0.42 0.09
 source $::platform/setRC.tcl
 repair_design -slew_margin 10 -cap_margin 10
 reserve_voltage_slack
-repair_timing -setup -setup_margin 0.4 -skip_pin_swap -max_passes 50
+protect_boundary 1
+repair_timing -setup -skip_buffer_removal -setup_margin 0.4 -skip_pin_swap -max_passes 50
+protect_boundary 0
 release_voltage_slack
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
@@ -67,7 +69,7 @@ repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 foreach inst $locked {
   if {[$inst getMaster] ne [dict get $masters [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
-detailed_placement
+legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 if {[catch {check_placement -verbose -report_file_name $build/reports/route_repair_check.rpt} message]} {
   error "route_repair: illegal placement: $message"
@@ -113,7 +115,7 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach inst $locked {
   if {[$inst getMaster] ne [dict get $masters [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
-detailed_placement
+legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 if {[catch {check_placement -verbose -report_file_name $build/reports/route_repair_check.rpt} message]} {
   error "route_repair: illegal placement after the second slew repair: $message"

@@ -138,23 +138,55 @@ proc fits {x y width} {
 }
 set created 0
 set ties 0
-set tie_net ""
-set tie_loads 8
+set open_ties {}
+set tie_reach [um 60.0]
+
+# Tie an input to the open tie whose net stays shortest within reach, else to a new tie laid beside the spare
 proc tie_pin {iterm x y} {
-  if {$::tie_loads >= 8} {
-    set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tielo] "spare_tie_[incr ::ties]"]
-    set ::tie_net [odb::dbNet_create $::block "spare_tie_net_$::ties"]
-    [$tie findITerm L_LO] connect $::tie_net
-    place_item $tie $x $y
-    set ::tie_loads 0
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_span $::tie_reach
+  dict for {net entry} $::open_ties {
+    lassign $entry loads x0 y0 x1 y1
+    set span [expr {max($x1, $pin_x) - min($x0, $pin_x) + max($y1, $pin_y) - min($y0, $pin_y)}]
+    if {$span <= $best_span} {
+      set best $net
+      set best_span $span
+    }
   }
-  $iterm connect $::tie_net
-  incr ::tie_loads
+  if {$best eq ""} {
+    set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tielo] "spare_tie_[incr ::ties]"]
+    set best [odb::dbNet_create $::block "spare_tie_net_$::ties"]
+    [$tie findITerm L_LO] connect $best
+    place_item $tie [nearby_places $pin_x $pin_y]
+    lassign [[$tie findITerm L_LO] getAvgXY] found tie_x tie_y
+    dict set ::open_ties $best [list 0 $tie_x $tie_y $tie_x $tie_y]
+  }
+  $iterm connect $best
+  lassign [dict get $::open_ties $best] loads x0 y0 x1 y1
+  incr loads
+  if {$loads == 8} {
+    dict unset ::open_ties $best
+  } else {
+    dict set ::open_ties $best [list $loads [expr {min($x0, $pin_x)}] [expr {min($y0, $pin_y)}] \
+      [expr {max($x1, $pin_x)}] [expr {max($y1, $pin_y)}]]
+  }
 }
-proc place_item {inst x y} {
+proc nearby_places {x y} {
+  set found {}
+  set key 0
+  foreach point $::lattice {
+    lassign $point place_x place_y
+    set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+    if {$distance < $::tie_reach} { lappend found [list $distance $key] }
+    incr key
+  }
+  return [concat [lsort -integer -index 0 $found] $::ranked]
+}
+proc place_item {inst ranked} {
   set master [$inst getMaster]
   set width [$master getWidth]
-  foreach entry $::ranked {
+  foreach entry $ranked {
     lassign $entry distance key
     if {[dict exists $::taken $key]} continue
     lassign [lindex $::lattice $key] lattice_x lattice_y
@@ -214,7 +246,7 @@ foreach {name patterns counts share} $regions {
     } else {
       set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${name}_$index"]
     }
-    place_item $inst $centre_x $centre_y
+    place_item $inst $ranked
     incr created
 
     # Tie every input low but a flop's clock, reset and scan enable
@@ -250,5 +282,25 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   if {[string match spare_* [$inst getName]]} { set pool_area [expr {$pool_area + $area}] } else { set logic_area [expr {$logic_area + $area}] }
 }
+# Measure the spare tie nets by half the perimeter of their pins' box
+set longest 0
+set longest_net ""
+foreach net [$block getNets] {
+  if {![string match spare_tie_net_* [$net getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $longest} {
+    set longest $span
+    set longest_net [$net getName]
+  }
+}
+puts [format "spares: longest spare tie net %s, %.1f um" $longest_net [expr {$longest / double($dbu)}]]
+if {$longest > [um 100.0]} { error "spares: spare tie net $longest_net spans more than 100 um" }
 puts [format "spares: %d spares and %d ties, %.0f um2, %.2f%% of the other standard cells' %.0f um2" \
   $created $ties $pool_area [expr {100.0 * $pool_area / $logic_area}] $logic_area]

@@ -5,8 +5,14 @@ set name $::env(VIEW_NAME)
 set views $::env(VIEWS)
 set work $::env(VIEW_WORK)
 set free_ports $::env(VIEW_FREE_PORTS)
+set slews $::env(VIEW_SLEWS)
 set base $work/${name}_${mode}_$corner
 set_thread_count $::env(NUM_THREADS)
+
+# Check the transitions at which the checks are written
+if {[llength $slews] < 2 || [lsort -real -unique $slews] ne $slews} {
+  error "views: VIEW_SLEWS must hold at least two transitions in rising order, not {$slews}"
+}
 
 # Load this corner alone, because with several loaded the model mixes their clock-to-output delays
 read_db $::env(BUILD)/final.odb
@@ -16,8 +22,8 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_spef -corner $corner $views/${name}_$corner.spef
 
-# Keep the budgeted driver on every data input, so that the model's arcs see the block's input nets as flat
-# timing does. The clocks get a sharp edge at their pins.
+# Take the drivers off every input. The data inputs get each transition of the checks in turn, so that every
+# check refers to the pin and follows its transition, and the clocks get a sharp edge at their pins.
 set handle [open $views/${name}_$mode.sdc]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -28,8 +34,17 @@ foreach line $lines {
 set kept {}
 set derates [dict create cell,early 1.0 cell,late 1.0 net,early 1.0 net,late 1.0]
 set port_clock {}
+set data_inputs {}
+set propagated {}
 foreach line $lines {
-  if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} continue
+  if {[string match {set_driving_cell *} $line]} {
+    if {![regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port]} {
+      error "views: driver form not supported for the model: $line"
+    }
+    if {$port ni $clock_ports} { lappend data_inputs $port }
+    continue
+  }
+  if {[string match {set_propagated_clock *} $line]} { lappend propagated $line }
   if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(\S+)\}\]$} $line -> clock port]} {
     dict set port_clock $port $clock
   }
@@ -62,73 +77,101 @@ set handle [open $base.sdc w]
 puts $handle [join $kept "\n"]
 close $handle
 read_sdc $base.sdc
+if {![llength $data_inputs]} {
+  error "views: no data input has a driver in $views/${name}_$mode.sdc"
+}
+set inputs [get_ports $data_inputs]
 
-# Write the model on the computed delays
+# Write the delays once on the computed delays. They are the clock-to-output and clock tree arcs, which the data
+# inputs' transition does not reach.
 set block [ord::get_db_block]
 set library ${name}_${mode}_$::env(VIEW_PVT)
+set_input_transition [lindex $slews 0] $inputs
 write_timing_model -library_name $library -cell_name [$block getName] $base.nominal.lib
 
-# Annotate every cell and net delay with the derates, early on the min delays and late on the max delays, and
-# write the model again. The checks keep their library values, as the derates do not cover checks.
-write_sdf -scene $corner -digits 6 -no_timestamp $base.nominal.sdf
-set handle [open $base.nominal.sdf]
-set sdf [split [read $handle] "\n"]
-close $handle
-set scaled {}
-foreach line $sdf {
-  if {[string match {*(IOPATH *} $line]} {
-    set type cell
-  } elseif {[string match {*(INTERCONNECT *} $line]} {
-    set type net
-  } else {
-    lappend scaled $line
-    continue
+# Write the checks at each transition on delays annotated with the derates, early on the min delays and late on
+# the max delays, since write_timing_model sets the derates aside. An SDF holds one delay for each arc, so it is
+# written and scaled again at each transition. The checks keep their library values, as the derates do not cover
+# checks. The previous transition's annotation is removed first, because write_sdf would otherwise write its
+# derated delays and they would be derated twice.
+foreach slew $slews {
+  set_input_transition $slew $inputs
+  sta::remove_delay_slew_annotations
+  foreach line $propagated { eval $line }
+  write_sdf -scene $corner -digits 6 -no_timestamp $base.nominal.sdf
+  set handle [open $base.nominal.sdf]
+  set sdf [split [read $handle] "\n"]
+  close $handle
+  set scaled {}
+  foreach line $sdf {
+    if {[string match {*(IOPATH *} $line]} {
+      set type cell
+    } elseif {[string match {*(INTERCONNECT *} $line]} {
+      set type net
+    } else {
+      lappend scaled $line
+      continue
+    }
+    set map {}
+    foreach {triple early late} [regexp -all -inline {\(([-0-9.]+)::([-0-9.]+)\)} $line] {
+      lappend map $triple [format "(%.6f::%.6f)" [expr {$early * [dict get $derates $type,early]}] [expr {$late * [dict get $derates $type,late]}]]
+    }
+    lappend scaled [string map $map $line]
   }
-  set map {}
-  foreach {triple early late} [regexp -all -inline {\(([-0-9.]+)::([-0-9.]+)\)} $line] {
-    lappend map $triple [format "(%.6f::%.6f)" [expr {$early * [dict get $derates $type,early]}] [expr {$late * [dict get $derates $type,late]}]]
-  }
-  lappend scaled [string map $map $line]
-}
-set handle [open $base.derated.sdf w]
-puts -nonewline $handle [join $scaled "\n"]
-close $handle
-read_sdf -scene $corner $base.derated.sdf
-puts "views: delays annotated with the derates $derates"
-write_timing_model -library_name $library -cell_name [$block getName] $base.derated.lib
+  set handle [open $base.derated.sdf w]
+  puts -nonewline $handle [join $scaled "\n"]
+  close $handle
+  read_sdf -scene $corner $base.derated.sdf
+  puts "views: delays at a data input transition of $slew ns annotated with the derates $derates"
+  write_timing_model -library_name $library -cell_name [$block getName] $base.derated.$slew.lib
 
-# Write the checks once more with ideal clocks, for the arcs from a port to the other clock's registers. The
-# constraints bound those crossings by set_max_delay -ignore_clock_latency, so their arcs must hold no latency.
-unset_propagated_clock [all_clocks]
-write_timing_model -library_name $library -cell_name [$block getName] $base.crossing.lib
+  # Write the checks once more with ideal clocks, for the arcs from a port to the other clock's registers. The
+  # constraints bound those crossings by set_max_delay -ignore_clock_latency, so their arcs must hold no latency.
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name $library -cell_name [$block getName] $base.crossing.$slew.lib
+}
 
 # Take setup and hold from the derated models and every delay from the nominal one. The chip's derates then
-# scale the delays, early and late alike, as they scale flat timing, but they leave the checks alone. Each
-# check then moves from the driver's input to the pin, by the delay that the chip's timer gives the budgeted
-# driver into the pin's capacitance.
-set handle [open $work/${name}_flat_${mode}_$corner.ports]
-set drivers [lindex [read $handle] 1]
+# scale the delays, early and late alike, as they scale flat timing, but they leave the checks alone. Each check
+# becomes a table over the data pin's transition, with one value from the model of each transition.
+set handle [open $base.nominal.lib]
+set nominal [split [read $handle] "\n"]
 close $handle
-foreach model {nominal derated crossing} {
-  set handle [open $base.$model.lib]
-  set $model [split [read $handle] "\n"]
-  close $handle
-  if {[llength [set $model]] != [llength $nominal]} {
-    error "views: the nominal and $model models differ in length"
+set models {}
+foreach slew $slews {
+  foreach model {derated crossing} {
+    set handle [open $base.$model.$slew.lib]
+    set model_lines [split [read $handle] "\n"]
+    close $handle
+    if {[llength $model_lines] != [llength $nominal]} {
+      error "views: the nominal model and the $model model at $slew ns differ in length"
+    }
+    dict set models $model,$slew $model_lines
   }
 }
 set merged {}
 set source nominal
-set counts {nominal 0 derated 0 crossing 0}
-foreach line $nominal derated_line $derated crossing_line $crossing {
+set related ""
+set counts {derated 0 crossing 0}
+set index -1
+foreach line $nominal {
+  incr index
   set form [regsub -all {[-+0-9.e]+} $line {}]
-  if {$form ne [regsub -all {[-+0-9.e]+} $derated_line {}] || $form ne [regsub -all {[-+0-9.e]+} $crossing_line {}]} {
-    error "views: the nominal, derated and crossing models differ beyond their values: $line"
+  dict for {key model_lines} $models {
+    if {[regsub -all {[-+0-9.e]+} [lindex $model_lines $index] {}] ne $form} {
+      error "views: the nominal model and the $key model differ beyond their values: $line"
+    }
   }
   regexp {^\s*pin\("(\S+)"\)} $line -> pin
-  if {[string match {*timing() \{*} $line]} { set source nominal }
+  if {[string match {*timing() \{*} $line]} {
+    set source nominal
+    set related ""
+  }
   regexp {related_pin : "(\S+)";} $line -> related
-  if {[regexp {timing_type : (setup|hold)_} $line -> check]} {
+  if {[regexp {^\s*cell_(rise|fall)\(} $line] && $related in $data_inputs} {
+    error "views: $related has a delay arc to $pin, which the model writes at one transition only"
+  }
+  if {[regexp {timing_type : (setup|hold)_} $line]} {
     if {[dict exists $port_clock $pin] && [dict get $port_clock $pin] ne $related} {
       set source crossing
     } else {
@@ -136,24 +179,20 @@ foreach line $nominal derated_line $derated crossing_line $crossing {
     }
     dict incr counts $source
   }
-  regexp {(rise|fall)_constraint} $line -> edge
-  switch $source {
-    nominal { set line_out $line }
-    derated { set line_out $derated_line }
-    crossing { set line_out $crossing_line }
-  }
-  if {$source ne "nominal" && [regexp {^(\s*values\(")([-0-9.e]+)("\);)$} $line_out -> head value tail]} {
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    if {![dict exists $drivers $pin $delay,$edge]} {
-      error "views: no driver delay recorded for the $check check of $pin"
+  if {$source ne "nominal" && [regexp {^(\s*(?:rise|fall)_constraint)\(scalar\)( \{)$} $line -> head tail]} {
+    set line "$head\(check_pin_transition\)$tail"
+  } elseif {$source ne "nominal" && [regexp {^(\s*values\(")[-0-9.e]+("\);)$} $line -> head tail]} {
+    set values {}
+    foreach slew $slews {
+      regexp {values\("([-0-9.e]+)"\)} [lindex [dict get $models $source,$slew] $index] -> value
+      lappend values [format %.5f $value]
     }
-    set driver [dict get $drivers $pin $delay,$edge]
-    set line_out [format "%s%.5f%s" $head [expr {$check eq "setup" ? $value - $driver : $value + $driver}] $tail]
+    set line "$head[join $values {, }]$tail"
   }
-  lappend merged $line_out
+  lappend merged $line
 }
 set text [join $merged "\n"]
-puts "views: [dict get $counts derated] setup and hold arcs taken from the derated model, [dict get $counts crossing] from its crossing form"
+puts "views: [dict get $counts derated] setup and hold arcs taken from the derated models, [dict get $counts crossing] from their crossing form, each at the data input transitions $slews ns"
 
 # Declare the supply pins as supplies, since the writer lists them as inputs
 if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
@@ -176,7 +215,13 @@ foreach bterm [$block getBTerms] {
     error "views: supply pin $supply not found once in the written model"
   }
 }
-regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$maps" text
+
+# Declare the checks' template after the supplies
+set template "  lu_table_template(check_pin_transition) {\n    variable_1 : constrained_pin_transition;\n"
+append template "    index_1(\"[join [lmap slew $slews { format %.5f $slew }] {, }]\");\n  }\n"
+if {[regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$maps$template" text] != 1} {
+  error "views: no place for the supplies and the check template in the written model"
+}
 
 set handle [open $views/${name}_${mode}_$corner.lib w]
 puts -nonewline $handle $text

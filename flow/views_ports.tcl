@@ -7,6 +7,7 @@ set views $::env(VIEWS)
 set work $::env(VIEW_WORK)
 set free_ports $::env(VIEW_FREE_PORTS)
 set margin [expr {$::env(VIEW_MARGIN_PS) / 1000.0}]
+set check_drivers $::env(VIEW_CHECK_DRIVERS)
 set_thread_count $::env(NUM_THREADS)
 suppress_message STA 1010
 
@@ -20,6 +21,8 @@ set clock_ports {}
 set uncertainty {}
 set shared {}
 set derates {}
+set driving {}
+set sdc_drivers {}
 foreach line [split $text "\n"] {
   if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(\S+)\}\]$} $line -> direction clock port]} {
     dict set port_clock $port [list $direction $clock]
@@ -37,17 +40,32 @@ foreach line [split $text "\n"] {
   # Leave the scan controls free where the mode's model keeps their arcs
   if {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]$} $line -> port] && $port in $free_ports} continue
 
-  # The model is written for a sharp edge at its clock pins, so the clocks get no driver on either side
-  if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} continue
+  # Keep the data inputs' drivers apart, since each driver of the check replaces them in turn. The model is
+  # written for a sharp edge at its clock pins, so the clocks get no driver on either side.
+  if {[string match {set_driving_cell *} $line]} {
+    if {![regexp {\-lib_cell (\S+) .*\[get_ports \{(\S+)\}\]$} $line -> cell port]} {
+      error "views: driver form not supported for the check: $line"
+    }
+    if {$port in $clock_ports} continue
+    lappend driving $line
+    lappend sdc_drivers $cell
+    continue
+  }
 
   # Leave out the latency-free reset bounds so both sides time recovery against the clock
   if {[regexp {^set_max_delay .*-from \[get_ports } $line]} continue
-  if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_load|set_false_path|set_max_delay|set_driving_cell) } $line]} {
+  if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_load|set_false_path|set_max_delay) } $line]} {
     lappend shared $line
   }
 }
 if {![dict size $port_clock] || ![llength $clock_ports]} {
   error "views: no port delays or clocks found in $views/${name}_$mode.sdc"
+}
+
+# Check that the first driver of the list is the one that the constraints give every data input
+set sdc_drivers [lsort -unique $sdc_drivers]
+if {[llength $sdc_drivers] != 1 || $sdc_drivers ne [lindex $check_drivers 0]} {
+  error "views: the constraints drive the data inputs with {$sdc_drivers}, but VIEW_CHECK_DRIVERS begins with [lindex $check_drivers 0]"
 }
 
 # Load the routed block, or the model in a top that only wires its ports through
@@ -149,91 +167,83 @@ proc port_figures {} {
   return $figures
 }
 
-set figures [port_figures]
-puts "views: $side timing of $mode at $corner gives [dict size $figures] port figures"
+# Time the ports with each driver on the data inputs in turn
+set figures {}
+foreach driver $check_drivers {
+  foreach line $driving {
+    eval [regsub {\-lib_cell \S+} $line "-lib_cell $driver"]
+  }
+  dict set figures $driver [port_figures]
+  puts "views: $side timing of $mode at $corner with $driver on the data inputs gives [dict size [dict get $figures $driver]] port figures"
+}
 
 if {$side eq "flat"} {
-
-  # Give every data input an arrival, and lump each input net into one capacitance at its port, as the chip's
-  # timer sees the model's pin
-  set input_nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set port [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $port in $clock_ports} continue
-    dict set input_nets $port [get_nets [[$bterm getNet] getName]]
-  }
-  set inputs [dict keys $input_nets]
-  set arrival_clock [get_full_name [lindex [all_clocks] 0]]
-  dict for {port net} $input_nets {
-    if {![dict exists $port_clock $port]} { set_input_delay 0.0 -clock $arrival_clock [get_ports $port] }
-    sta::set_pi_model $port 0.0 0.0 [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
-  }
-
-  # Record the driver's delay into that capacitance, from the port to its first timed load
-  find_timing_paths -from [get_ports $inputs] -path_delay min_max -group_path_count 1
-  set drivers {}
-  foreach port $inputs {
-    set port_vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
-    foreach load [get_pins -of_objects [dict get $input_nets $port]] {
-      set load_vertex [lindex [$load vertices] 0]
-      if {[sta::vertex_worst_arrival_path_rf $load_vertex rise max] ne "NULL"} break
-    }
-    foreach delay {max min} {
-      foreach edge {rise fall} {
-        set load_path [sta::vertex_worst_arrival_path_rf $load_vertex $edge $delay]
-        set port_path [sta::vertex_worst_arrival_path_rf $port_vertex $edge $delay]
-        if {$load_path eq "NULL" || $port_path eq "NULL"} continue
-        dict set drivers $port $delay,$edge [sta::time_sta_ui [expr {[$load_path arrival] - [$port_path arrival]}]]
-      }
-    }
-  }
-  puts "views: driver delays into the lumped pin capacitance recorded at [dict size $drivers] inputs"
-
   set handle [open $work/${name}_flat_${mode}_$corner.ports w]
-  puts $handle [list $figures $drivers]
+  puts $handle [list $figures]
   close $handle
   exit
 }
 
-# Compare with flat timing of the routed block
+# Compare each driver's figures with flat timing of the routed block
 set handle [open $work/${name}_flat_${mode}_$corner.ports]
 lassign [read $handle] flat
 close $handle
 set rows {}
 set problems {}
-foreach key [lsort -unique [concat [dict keys $flat] [dict keys $figures]]] {
-  if {![dict exists $figures $key]} {
-    lappend problems "$key is timed flat but not through the model"
+foreach driver $check_drivers {
+  if {![dict exists $flat $driver]} {
+    lappend problems "$driver was not timed flat, so time the flat side again with this driver list"
     continue
   }
-  if {![dict exists $flat $key]} {
-    lappend problems "$key is timed through the model but not flat"
-    continue
+  set flat_figures [dict get $flat $driver]
+  set model_figures [dict get $figures $driver]
+  set compared 0
+  foreach key [lsort -unique [concat [dict keys $flat_figures] [dict keys $model_figures]]] {
+    if {![dict exists $model_figures $key]} {
+      lappend problems "$driver: $key is timed flat but not through the model"
+      continue
+    }
+    if {![dict exists $flat_figures $key]} {
+      lappend problems "$driver: $key is timed through the model but not flat"
+      continue
+    }
+    set flat_value [dict get $flat_figures $key]
+    set model_value [dict get $model_figures $key]
+    set difference [expr {$model_value - $flat_value}]
+    lappend rows [list $driver $key $flat_value $model_value $difference [expr {abs($difference)}]]
+    incr compared
   }
-  set difference [expr {[dict get $figures $key] - [dict get $flat $key]}]
-  lappend rows [list $key [dict get $flat $key] [dict get $figures $key] $difference [expr {abs($difference)}]]
-  if {abs($difference) > $margin} { lappend problems [format "%s differs by %.1f ps" $key [expr {$difference * 1000}]] }
+  if {!$compared} { lappend problems "$driver: no port is timed on either side" }
 }
-set rows [lsort -real -decreasing -index 4 $rows]
-if {![llength $rows]} { lappend problems "no port is timed on either side" }
+set rows [lsort -real -decreasing -index 5 $rows]
+foreach row $rows {
+  lassign $row driver key flat_value model_value difference magnitude
+  if {$magnitude > $margin} {
+    lappend problems [format "%s: %s differs by %+.1f ps (flat %.4f ns, model %.4f ns)" $driver $key [expr {$difference * 1000}] $flat_value $model_value]
+  }
+}
 
-# Report the worst differences of each kind
-set report [list "$name $mode Liberty model against flat timing at $corner with derates, margin $::env(VIEW_MARGIN_PS) ps, [llength $rows] figures (ns)"]
-lappend report [format "%-28s %-20s %9s %9s %9s" port figure flat model difference]
-set summary [list summary $mode $corner]
-foreach kind {setup hold clock_to_output_max clock_to_output_min} {
-  set shown 0
-  foreach row $rows {
-    lassign $row key flat_value model_value difference
-    lassign $key port figure
-    if {$figure ne $kind || $shown == 3} continue
-    lappend report [format "%-28s %-20s %9.4f %9.4f %9.4f" $port $figure $flat_value $model_value $difference]
-    if {!$shown} { lappend summary [format %+.1f [expr {$difference * 1000}]] $port }
-    incr shown
+# Report the worst differences of each kind, and one summary line for each driver
+set report [list "$name $mode Liberty model against flat timing at $corner with derates, margin $::env(VIEW_MARGIN_PS) ps, [llength $rows] figures over the drivers $check_drivers (ns)"]
+lappend report [format "%-14s %-28s %-20s %9s %9s %9s" driver port figure flat model difference]
+set summaries {}
+foreach driver $check_drivers {
+  set summary [list summary $mode $corner $driver]
+  foreach kind {setup hold clock_to_output_max clock_to_output_min} {
+    set shown 0
+    foreach row $rows {
+      lassign $row row_driver key flat_value model_value difference
+      lassign $key port figure
+      if {$row_driver ne $driver || $figure ne $kind || $shown == 3} continue
+      lappend report [format "%-14s %-28s %-20s %9.4f %9.4f %9.4f" $driver $port $figure $flat_value $model_value $difference]
+      if {!$shown} { lappend summary [format %+.1f [expr {$difference * 1000}]] $port }
+      incr shown
+    }
+    if {!$shown} { lappend summary - - }
   }
-  if {!$shown} { lappend summary - - }
+  lappend summaries [join $summary]
 }
-lappend report [join $summary]
+set report [concat $report $summaries]
 foreach line $report { puts "views: $line" }
 foreach problem $problems { puts "views: FAIL $problem" }
 
@@ -244,7 +254,7 @@ close $handle
 file delete $result.failed $result.txt
 if {[llength $problems]} {
   file rename -force $result.txt.new $result.failed
-  error "views: the $mode model at $corner differs from flat timing beyond $::env(VIEW_MARGIN_PS) ps at [llength $problems] figures"
+  error "views: the $mode model at $corner fails the port check, [llength $problems] problems listed in $result.failed"
 }
 file rename -force $result.txt.new $result.txt
-puts "views: the $mode model at $corner matches flat timing within $::env(VIEW_MARGIN_PS) ps"
+puts "views: the $mode model at $corner matches flat timing within $::env(VIEW_MARGIN_PS) ps with each of $check_drivers"

@@ -5,7 +5,8 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 # Lane B's band as "bottom top" in um; empty takes it from lane B's placed SRAMs
 LANE_B_BAND ?=
 
-OWN_CHECKS := check-voltage-flops check-voltage-slack check-clock-slots clock-report clock-power check-tm2 scan-shift xcheck
+OWN_CHECKS := check-voltage-flops check-voltage-slack check-clock-slots clock-report clock-power check-tm2 scan-shift xcheck \
+  check-pin-cap check-spare-ties
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -37,10 +38,17 @@ scan-shift:
 xcheck:
 	BUILD=$(BUILD) python3 scripts/xcheck
 
+check-pin-cap:
+	BUILD=$(BUILD) $(CHECK_OPENROAD) scripts/check_pin_cap
+
+check-spare-ties:
+	BUILD=$(BUILD) $(CHECK_OPENROAD) scripts/check_spare_ties
+
 # The ECO revision's own checks. The voltage reserve is the ECO's to spend and 12 of its spare flops are taken,
 # so check_voltage_slack and check_clock_slots do not apply to it.
 ECO_BUILD ?= build/srme_eco
-ECO_OWN_CHECKS := eco-check-voltage-flops eco-clock-report eco-clock-power eco-check-tm2 eco-scan-shift eco-xcheck eco-gds-layers
+ECO_OWN_CHECKS := eco-check-voltage-flops eco-clock-report eco-clock-power eco-check-tm2 eco-scan-shift eco-xcheck eco-gds-layers \
+  eco-check-pin-cap eco-check-spare-ties
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 
@@ -64,6 +72,12 @@ eco-scan-shift:
 
 eco-xcheck:
 	BUILD=$(ECO_BUILD) python3 scripts/xcheck $$(ls build/eco/src/rtl/*.sv | sort)
+
+eco-check-pin-cap:
+	BUILD=$(ECO_BUILD) $(CHECK_OPENROAD) scripts/check_pin_cap
+
+eco-check-spare-ties:
+	BUILD=$(ECO_BUILD) $(CHECK_OPENROAD) scripts/check_spare_ties
 
 # Compare the two revisions' GDS layer by layer, and fail if a layer below Metal1 differs
 eco-gds-layers:
