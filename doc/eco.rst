@@ -361,7 +361,8 @@ ABC's ``cec`` before it is used.
   the nearest free spare of its kind within 160 um, and a cell that the
   repair resized is given its own master back.
 * A pin that still breaks the antenna rule after routing gets the nearest
-  free spare diode within 300 um, and its net is routed again.
+  free spare diode within 300 um, or within 600 um where every nearer one is
+  taken, and its net is routed again.
 * The script counts cells added, moved, resized and removed against the
   base, fill and diodes included, and stops if any count is not zero.
 

@@ -683,8 +683,9 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 40 -verbose 1
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
 
-# Give each pin that still breaks the antenna rule the nearest free spare diode within 300 um, and route its net
-# again. A diode that far still drains the net, since the router joins it below the violating layer.
+# Give each pin that still breaks the antenna rule the nearest free spare diode, up to 600 um away where the
+# diodes nearer are taken, and route its net again. A diode that far still drains the net, since the router joins
+# it below the violating layer.
 for {set round 1} {$antennas && $round <= 3} {incr round} {
   set handle [open $build/reports/route_antennas.rpt]
   set pins {}
@@ -701,7 +702,7 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
     set iterm [[eco_find $inst_name] findITerm $pin_name]
     lassign [cell_centre [$iterm getInst]] x y
     set best ""
-    set best_distance [um 300.0]
+    set best_distance [um 600.0]
     dict for {name master} $spares {
       if {$master ne "sg13g2_antennanp" || [dict exists $used $name]} continue
       lassign [cell_centre [$block findInst $name]] diode_x diode_y
@@ -711,7 +712,11 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
         set best_distance $distance
       }
     }
-    if {$best eq ""} { error "eco: no free spare diode within 300 um of $pin" }
+    if {$best eq ""} { error "eco: no free spare diode within 600 um of $pin" }
+    if {$best_distance > [um 300.0]} {
+      puts [format "eco: %s takes spare diode %s %.0f um away, since every nearer one is taken" $pin $best \
+        [expr {$best_distance / double([$block getDefUnits])}]]
+    }
     [[$block findInst $best] findITerm A] connect [$iterm getNet]
     dict set used $best [list spare sg13g2_antennanp $best_distance]
   }
