@@ -9,6 +9,7 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk
+include formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/srme.toml
 SIGNOFF_OUT := build/signoff
