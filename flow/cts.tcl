@@ -167,9 +167,23 @@ foreach leaf $eco_leaves {
   add_buffer $buffer_4 [string map {clk_leaf clk_leaf_buffer} [$net getName]] $x $y [$block findNet clk_tap_b] $net
 }
 
+# Build host_clk's tree from its port, since the builder balances a clock's gated and ungated branches only from
+# the clock's source: built from the root buffer's output, the ungated branch came out 0.77 ns ahead of the mean.
+# The root buffer goes back ahead of the tree after.
+set host_root [$block findInst host_clk_root_buffer]
+set host_port_net [[$host_root findITerm A] getNet]
+set host_root_net [[$host_root findITerm X] getNet]
+$host_port_net setDoNotTouch 0
+[$host_root findITerm A] disconnect
+[$host_root findITerm X] disconnect
+foreach iterm [$host_root_net getITerms] {
+  $iterm disconnect
+  $iterm connect $host_port_net
+}
+
 # Build the leaf trees under the taps, host_clk and every clock gate. The ECO leaves are left as built.
 set tree_nets [lmap net $tap_nets {$net getName}]
-lappend tree_nets [[[[$block findInst host_clk_root_buffer] findITerm X] getNet] getName]
+lappend tree_nets [$host_port_net getName]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
@@ -183,6 +197,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_4 -tre
   -buf_list {sg13g2_buf_2 sg13g2_buf_4} -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
   -repair_clock_nets -apply_ndr none
+foreach iterm [$host_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $host_root_net
+}
+[$host_root findITerm A] connect $host_port_net
+[$host_root findITerm X] connect $host_root_net
+$host_port_net setDoNotTouch 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_summary cts_built
