@@ -137,3 +137,13 @@ foreach bterm [signal_ports] { [$bterm getNet] setDoNotTouch 1 }
 foreach inst [$block getInsts] {
   if {[string match unused_input_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+
+# Delay rst_n behind its buffer. Scan shift bypasses the model reset synchronizer and times removal at its flops
+# from the pin, and with the buffer at the pin that check kept only 0.043 ns at the fast corner.
+set reset_buffer [port_buffer [$block findBTerm rst_n]]
+set reset_net [[$reset_buffer findITerm X] getNet]
+set reset_loads [get_pins -of_objects [get_nets [$reset_net getName]] -filter "direction == input"]
+lassign [$reset_buffer getLocation] reset_x reset_y
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_loads \
+  -location [list [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu) + 8.0}]] -buffer_name rst_n_delay
+puts "boundary: rst_n delayed by rst_n_delay ahead of [llength $reset_loads] loads"
