@@ -727,6 +727,9 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
   puts "eco: $antennas antenna violations after diode round $round"
 }
 
+# Route again the nets that extract open
+puts "eco: [route_open_nets eco] rounds of routing for nets that extract open"
+
 # Count the router's markers
 set markers 0
 if {[file exists $build/reports/route_drc.rpt]} {

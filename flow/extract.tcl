@@ -59,3 +59,33 @@ proc lef_cut_resistance {name} {
   return ""
 }
 
+
+# Route again every net whose extracted resistor network leaves a pin apart from the rest. The extractor can miss
+# where a wire starts on another one (seen on a spare tie net), and sign-off then reads the net as open.
+proc route_open_nets {stage} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set odb $::build/${stage}_opens.odb
+    write_db $odb
+    extract_saved $odb $::build/reports/${stage}_opens
+    file delete $odb
+    set opens [split [string trim [exec python3 $::env(FLOW_DIR)/spef_opens.py $::build/reports/${stage}_opens.nom.spef 2>@stderr]] "\n"]
+    if {![llength $opens]} { return [expr {$round - 1}] }
+    if {$round > 3} { error "$stage: nets still extract open after three routing rounds: [join $opens]" }
+    puts "$stage: round $round routes again [llength $opens] nets whose extraction leaves a pin apart: [join $opens]"
+    global_route -start_incremental
+    foreach name $opens {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set report $::build/reports/${stage}_opens_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
+    if {[file exists $report]} {
+      set handle [open $report]
+      set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+      close $handle
+      if {$markers} { error "$stage: $markers router DRC markers after routing the open nets again" }
+    }
+  }
+}

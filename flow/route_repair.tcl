@@ -148,6 +148,9 @@ if {[file exists $build/reports/route_repair_drc.rpt]} {
 }
 puts "route_repair: $markers router DRC markers, $antennas antenna violations"
 
+# Route again the nets that extract open
+puts "route_repair: [route_open_nets route_repair] rounds of routing for nets that extract open"
+
 # Time the repaired layout as sign-off will
 write_db $build/10_repair.odb.tmp
 extract_corners $build/reports/route_repair
