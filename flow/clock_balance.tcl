@@ -224,6 +224,7 @@ proc lift_early_branches {stage window step} {
   set branches [clock_branches clk]
   sta::worst_slack_cmd max
   set earliest {}
+  set branch_latest {}
   set latest 0.0
   dict for {key pins} $branches {
     foreach entry $pins {
@@ -231,13 +232,23 @@ proc lift_early_branches {stage window step} {
       if {$time eq ""} continue
       set latest [expr {max($latest, $time)}]
       if {![dict exists $earliest $key] || $time < [dict get $earliest $key]} { dict set earliest $key $time }
+      if {![dict exists $branch_latest $key] || $time > [dict get $branch_latest $key]} { dict set branch_latest $key $time }
     }
   }
   set floor [expr {$latest - $window}]
   set first $::clock_pad_count
   dict for {key time} $earliest {
     if {$time >= $floor} continue
+
+    # Lift no branch past the latest register, since a wide branch's own late registers would then set a new
+    # latest (a release build spread 0.513 ns so)
     set need [expr {ceil(($floor - $time) / $step) * $step}]
+    set room [expr {floor(($latest + 0.02 - [dict get $branch_latest $key]) / $step) * $step}]
+    set need [expr {min($need, $room)}]
+    if {$need < $step / 2.0} {
+      puts [format "%s: %-60s earliest %.3f ns, latest %.3f ns, left as it is" $stage $key $time [dict get $branch_latest $key]]
+      continue
+    }
     delay_clock_pin $key $need $step clk_balance_pad
     if {[regexp {^u_lane_([abc])[./]u_bank_(current|torque)_(even|odd)[./]u_capture_gate[./]u_cell/CLK$} $key -> lane kind parity]} {
       set sram_buffer "clk_sram_buffer_${lane}_${kind}_${parity}"
