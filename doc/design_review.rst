@@ -482,8 +482,11 @@ in the same way and adds rows here.
      - high
      - The derates are already in the model (the derated delays are written
        into its checks, and the check applies the derates at the top). The
-       views' port check now times every input with both drivers and fails
-       beyond 10 ps, so the weak driver's figure is measured on the layout.
+       slew case was confirmed on the first routed layout (15.0 ps with
+       ``sg13g2_buf_1``), so setup and hold are now written as tables over
+       the data pin's transition, characterized at three transitions per
+       corner. The views' port check times every input with both drivers and
+       fails beyond 10 ps.
      - the views' port check with ``sg13g2_buf_4`` and ``sg13g2_buf_1`` on
        both revisions (runs/087)
    * - R55
@@ -502,12 +505,15 @@ in the same way and adds rows here.
        overlaps its neighbour.
      - high
      - Seen in the first layout: the routed repair sized 57 output buffers up
-       at the east edge, and its legalizer stopped (DPL-0033). Each
-       legalization now frees a boundary buffer whose cell differs from the
-       planned one and fixes it again after. The ports' nets are don't-touch,
-       so nothing is put between pin and buffer. The buffers themselves stay
-       free, because ``repair_design`` stops on a net whose load is a
-       don't-touch cell (RSZ-3006, also seen).
+       at the east edge, and its legalizer stopped (DPL-0033). Freed for
+       legalization, 114 sized-up output buffers then moved up to 164.5 um
+       from their pins. Every setup repair now holds the buffers don't-touch
+       and removes no buffer (the removal check drops the flag and the fixed
+       status), each legalization frees a buffer that a repair resized anyway
+       and fixes every boundary buffer again after. The ports' nets are
+       don't-touch. Slew and hold repair leave the buffers free, because
+       ``repair_design`` stops on a net whose load is a don't-touch cell
+       (RSZ-3006, also seen).
      - ``scripts/check_pin_cap`` on both revisions, which measures every
        input and checks each buffer's place and fixing (runs/087)
    * - R57

@@ -60,8 +60,15 @@ The drive input and the model output have no synchronizers, so the blocks on
 either side must run on ``clk`` and meet the port budgets of the interface
 specification, section Ports. The register port is synchronous to
 ``host_clk``. Every input is budgeted for an ``sg13g2_buf_4`` driver and every
-output for a 20 fF load. A stronger driver or a smaller load is safe, and
-anything else needs the block's timing rechecked.
+output for a 20 fF load. Every input pin drives one buffer beside it, and the
+Liberty models hold for any driver from ``sg13g2_buf_1`` up (see Using the
+timing model). A smaller load is safe, and a larger one needs the block's
+timing rechecked.
+
+Run ``host_clk`` at its 50 MHz. The register port's behaviour at the pins was
+proved for 2 or 3 ``clk`` edges in each ``host_clk`` cycle, a host clock of 38
+to 57 MHz with ``clk`` at 115 MHz (runs/087). With ``host_clk`` as fast as
+``clk`` a status read that follows a model reset can return a stale value.
 
 Resets and test pins
 --------------------
@@ -118,10 +125,12 @@ ECO revision masks
 The ECO revision is made from the base revision's spare cells, in metal and
 vias alone. Both revisions hold the same cells in the same places, fill
 included, so every layer up to and including the contacts is the same, and
-wafers held before Metal1 can be finished as either revision. Order the ECO
+wafers of release 1.4 held before Metal1 can be finished as either revision.
+Release 1.4 placed the base again, so its ECO metal does not fit wafers of an
+earlier release. Order the ECO
 revision's masks for the layers that the table gives as different. The table is
-written by ``scripts/gds_layers`` from the two GDS files of release 1.3
-(runs/086), and the ECO revision's own checks run the same script and fail if
+written by ``scripts/gds_layers`` from the two GDS files of release 1.4
+(runs/087), and the ECO revision's own checks run the same script and fail if
 a layer below Metal1 differs.
 
 .. include:: eco_layers.inc
@@ -226,7 +235,7 @@ Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from the views of release 1.3 (runs/086) for the base revision. The ECO
+from the views of release 1.4 (runs/087) for the base revision. The ECO
 revision's timing figures agree with them to within 1 ps, and its instance
 counts are the same, since it holds the same cells.
 
@@ -235,13 +244,13 @@ counts are the same, since it holds the same cells.
 
    * - view
      - checked against
-     - result in release 1.3
+     - result in release 1.4
    * - netlist
      - the database's ports, bit by bit, with their directions, and its
        instances of each master: in ``srme.v`` those that drive a signal, in
        ``srme_pg.v`` all
      - 257 port bits, and 259 with the supply pins, all match. ``srme.v`` has
-       45,663 instances and ``srme_pg.v`` 143,753, as the database has.
+       45,796 instances and ``srme_pg.v`` 143,798, as the database has.
    * - abstract
      - the database's ports (name, direction, use and every shape), the die
        size, the obstruction of every routing layer below TopMetal2, and the
@@ -264,9 +273,8 @@ counts are the same, since it holds the same cells.
    * - timing model
      - the netlist's ports, and flat timing of the routed block with derates
        (below)
-     - 257 pins match in each of the six models. With ``sg13g2_buf_4`` every
-       port figure is within 4 ps, and with ``sg13g2_buf_1`` the check fails
-       (below).
+     - 257 pins match in each of the six models. With ``sg13g2_buf_4`` and
+       with ``sg13g2_buf_1`` every port figure is within 6.8 ps (below).
    * - parasitics
      - none of their own
      - they are the parasitics that the constraint and timing model checks read
@@ -281,8 +289,7 @@ timing model asks of you. In ``shift`` neither side holds ``scan_en`` or
 
 Each side is timed once for every driver in ``VIEW_CHECK_DRIVERS``, which is
 placed on every data input in turn. The first is the constraints' own
-``sg13g2_buf_4``, for which the model is written, and the check stops if the
-constraints name another cell. The second, ``sg13g2_buf_1``, stands for a weak
+``sg13g2_buf_4``, and the check stops if the constraints name another cell. The second, ``sg13g2_buf_1``, stands for a weak
 driver in the chip. Every input's setup and hold and every output's latest and
 earliest clock-to-output delay are compared for each driver (492 figures a
 corner and driver in ``func``, 500 in ``shift``), and the check fails beyond
@@ -291,54 +298,54 @@ of its own in the views' work folder (for example ``srme_ports_func_slow.txt``,
 or ``.failed`` where it fails) with the three worst figures of each kind for
 each driver and every figure beyond the margin. ``srme_ports.txt`` collects
 the worst difference of each kind for each mode, corner and driver. The table
-gives them for the base revision with ``sg13g2_buf_4``, model less flat. The
-ECO revision's agree to within 0.1 ps.
+gives them for the base revision in ``func``, model less flat. ``shift``
+gives the same figures, and the ECO revision's agree to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - corner
-     - setup
-     - hold
-     - clock-to-output, latest
-     - clock-to-output, earliest
-   * - ``func``
-     - slow
-     - -0.1 ps
-     - -3.8 ps (``host_req``)
-     - -0.7 ps
-     - -0.5 ps
-   * - ``func``
-     - typ
-     - +0.0 ps
-     - -2.0 ps (``host_req``)
-     - -0.7 ps
-     - -0.5 ps
-   * - ``func``
-     - fast
-     - +0.0 ps
-     - -1.1 ps (``host_req``)
-     - -0.7 ps
-     - -0.5 ps
-   * - ``shift``
-     - slow
-     - -0.1 ps
-     - -3.8 ps (``host_req``)
-     - -0.7 ps
-     - +0.7 ps
-   * - ``shift``
-     - typ
-     - -0.0 ps
-     - -2.0 ps (``host_req``)
-     - -0.7 ps
-     - -0.4 ps
-   * - ``shift``
-     - fast
-     - +0.0 ps
-     - -1.1 ps (``host_req``)
-     - -0.7 ps
-     - -0.5 ps
+   * - corner
+     - driver
+     - setup (ps)
+     - hold (ps, ``host_req``)
+     - clock-to-output, latest (ps)
+     - clock-to-output, earliest (ps)
+   * - slow
+     - ``sg13g2_buf_4``
+     - +0.8
+     - -4.7
+     - -1.1
+     - -0.9
+   * - slow
+     - ``sg13g2_buf_1``
+     - +3.1 (``scan_in[6]``)
+     - -6.8
+     - -1.1
+     - -0.9
+   * - typ
+     - ``sg13g2_buf_4``
+     - +0.5
+     - -2.6
+     - -1.1
+     - -0.9
+   * - typ
+     - ``sg13g2_buf_1``
+     - +2.0
+     - -4.0
+     - -1.1
+     - -0.9
+   * - fast
+     - ``sg13g2_buf_4``
+     - +0.3
+     - -1.5
+     - -1.1
+     - -0.9
+   * - fast
+     - ``sg13g2_buf_1``
+     - +0.9
+     - -2.3
+     - -1.1
+     - -0.9
 
 The check has failed on these inputs, which shaped the models. The first four
 were run on the release 1.0 layout.
@@ -361,15 +368,17 @@ were run on the release 1.0 layout.
 - A fast model written with the slow and fast corners loaded together failed
   at all 308 output figures (``scan_out[3]`` read 6.296 ns against 2.427 ns
   flat), which is why each corner has a session of its own.
-- With an ``sg13g2_buf_1`` on every data input, release 1.3 fails in both
-  modes at every corner. The worst is ``in_vdc[8]`` (135 fF), by -136.3 ps of
-  setup and +106.1 ps of hold at slow, -70.7 and +53.8 ps at typ, and -40.6
-  and +30.2 ps at fast. All 34 drive inputs that reach a cell fail at each
-  corner, and at slow seven register port inputs of 6.9 to 9.0 fF fail as
-  well (``host_addr[10]`` by -16.0 ps of setup). The model's setup and hold
-  values do not follow the input slew, while the first buffer inside slows
-  with the weaker driver's edge, by 16 ps behind ``host_addr[10]`` and 134 ps
-  behind ``in_vdc[8]``.
+- With an ``sg13g2_buf_1`` on every data input, release 1.3's models failed
+  in both modes at every corner. The worst was ``in_vdc[8]`` (135 fF), by
+  -136.3 ps of setup and +106.1 ps of hold at slow. The models' setup and
+  hold were then single values, while the first buffer inside slows with the
+  weaker driver's edge, by 134 ps behind ``in_vdc[8]``. Written as tables
+  over the pin's transition, the models of release 1.3 still fail there (by
+  +168.2 ps of setup and -123.7 ps of hold at slow with ``sg13g2_buf_1``, and
+  +35.8 and -29.2 ps with ``sg13g2_buf_4``), since a lumped 135 fF gives the
+  weak driver an 854 ps edge, far beyond the tables, which the long input net
+  never shows the buffer inside. Release 1.4's boundary buffers keep every
+  input pin under 10 fF.
 
 Antenna data
 ~~~~~~~~~~~~
@@ -410,38 +419,39 @@ puts on the port's net and the kit's cell LEF. It fails on a difference above
      - cuts (um2)
    * - ``clk``
      - south
-     - ``sg13g2_buf_8`` input
+     - ``sg13g2_buf_8`` input (the root buffer)
      - 0.7254
      - 0
-     - 83.082, of which 70.688 on Metal4
-     - 0.2527
+     - 3.816, of which 3.473 on Metal2
+     - 0.0361
    * - ``in_vdc[3]``
      - west
-     - ``sg13g2_buf_1`` input, antenna diode
-     - 0.1807
-     - 2.0154
-     - 92.056, of which 89.271 on Metal3
-     - 0.1805
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - 0
+     - 4.571, of which 4.157 on Metal3
+     - 0.0722
    * - ``host_rdata[0]``
      - south
-     - ``sg13g2_buf_1`` output
+     - ``sg13g2_buf_4`` output
      - 0
-     - 0.7086
-     - 3.166
-     - 0.0361
+     - 1.4136
+     - 5.287
+     - 0.1083
    * - ``out_torque[15]``
      - east
-     - ``sg13g2_buf_1`` output
+     - ``sg13g2_buf_4`` output
      - 0
-     - 0.7086
-     - 3.791
+     - 1.4136
+     - 4.838
      - 0.0722
 
-The figures are the base revision's from the views of release 1.3 (runs/086),
-and the ECO revision has the same on these pins. Of the 103
-inputs, 35 reach an antenna diode inside the block in both revisions, and
-five (``in_angle[4:0]``) reach no cell, since the grid column and the 6-bit
-angle fraction use only ``in_angle[15:5]``. Every output is driven by an ``sg13g2_buf_1`` and reaches
+The figures are the base revision's from the views of release 1.4 (runs/087),
+and the ECO revision has the same on these pins. Every input drives exactly
+one buffer within about 21 um of its pin, and no input net reaches an antenna
+diode. The five inputs ``in_angle[4:0]``, which the grid column and the 6-bit
+angle fraction leave unused, each drive a buffer whose output is left open.
+Every output is driven by a buffer within about 25 um of its pin and reaches
 no gate inside the block.
 
 Using the timing model
@@ -487,19 +497,21 @@ model gives that delay on each clock pin, without derates.
      - insertion delay, fast
      - pin capacitance, slow
    * - ``clk``
-     - 2.75 to 4.06 ns
-     - 1.68 to 2.50 ns
-     - 1.09 to 1.63 ns
-     - 60 fF
+     - 2.93 to 4.23 ns
+     - 1.80 to 2.60 ns
+     - 1.17 to 1.70 ns
+     - 9.8 fF
    * - ``host_clk``
-     - 0.95 to 1.63 ns
-     - 0.61 to 1.02 ns
-     - 0.41 to 0.67 ns
-     - 167 fF
+     - 1.21 to 1.95 ns
+     - 0.75 to 1.19 ns
+     - 0.49 to 0.77 ns
+     - 6.5 fF
 
-These are the base revision's figures from release 1.3 (runs/086), the
-earliest and latest of the rising and falling values. The ECO revision's agree
-with them to within 10 ps and 1 fF.
+These are the base revision's figures from release 1.4 (runs/087), the
+earliest and latest of the rising and falling values. Each clock pin drives
+only its root buffer, an ``sg13g2_buf_8`` for ``clk`` and an ``sg13g2_buf_4``
+for ``host_clk``, beside the pin. The ECO revision's figures agree with them
+to within 10 ps and 1 fF.
 
 A path from a port on one clock to the block's registers on the other crosses
 between asynchronous clocks. Bound it as the block's constraints do, with
@@ -509,16 +521,15 @@ between asynchronous clocks. Bound it as the block's constraints do, with
 arcs from ``scan_en`` and ``test_mode`` to ``host_clk`` hold no clock latency
 for that reason.
 
-The model's setup and hold values are single numbers that do not follow the
-input slew. They are written for an ``sg13g2_buf_4`` with a sharp input edge
-driving each data input and for a sharp edge at each clock pin, and they leave
-out the driver's delay into the pin capacitance, which your timer adds. With
-that driver the model gives flat timing. Your timer computes any driver's
-delay into the pin capacitance as one lumped load, while the block's input net
-has resistance, so a weaker driver on a long input net makes the model
-differ from flat timing. The drive inputs have large pins, up to 135 fF on
-``in_vdc``, ``in_gate`` and ``in_angle`` at the slow corner in release 1.3
-(runs/086). Drive them with a buffer at least as strong as ``sg13g2_buf_4``.
+The model's setup and hold values are tables over the data pin's transition,
+so your timer moves them with your driver's edge. Your timer computes the
+driver's delay into the pin capacitance as one lumped load. Every input pin
+drives one buffer within about 21 um of it, so the lumped load differs little
+from the short resistive net inside, and any driver from ``sg13g2_buf_1`` up
+gives flat timing within the check's 10 ps (see Checks). The tables end at
+80 ps at slow (50 ps at typical, 33 ps at fast), and OpenSTA extends them in a
+straight line. A timer that holds the end value instead is optimistic on
+setup for a slower edge, so drive each input with an edge within the table.
 ``scan_en`` is a single buffer's input on both revisions, since the ``Vd``
 flops are spare flops whose scan enables the base already takes from the
 buffered scan-enable net.
