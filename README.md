@@ -162,8 +162,8 @@ compares the committed vectors with the generator, and runs the installed
 `signoff` command on the bench, its mutants and coverage. `.ci/run` runs it,
 then the ECO revision's patches, model and bench, the flow through placement
 with its checks, the floorplan check and `signoff run --early` on the placed
-database (about 13 minutes at 8 threads, measured on a clean clone of commit
-e246973 with an empty `HOME` while two release builds shared the machine).
+database (about 15 minutes at 8 threads, measured on a clean clone of commit
+419bb82 with an empty `HOME`).
 
 | command | what it does |
 |---|---|
