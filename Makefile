@@ -39,7 +39,8 @@ early: $(BUILD)/6_place.odb
 ci: test place check_floorplan early
 
 # Whole sign-off of both revisions: rebuild the base to GDS, write its views, apply the ECO to the base's
-# database, write the ECO's views, run every check of the command on each, then the project's own checks.
+# database, write the ECO's views, run every check of the command on each, then the project's own checks and the
+# worst paths of both revisions on the sign-off parasitics.
 # The views run their timing sessions four at a time, at two threads each.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -53,6 +54,7 @@ signoff: final
 	signoff run signoff/srme_eco.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/srme_eco || status=1; \
 	$(MAKE) own-checks -k || status=1; \
 	$(MAKE) eco-own-checks -k || status=1; \
+	$(MAKE) worst-paths eco-worst-paths || status=1; \
 	exit $$status
 
 # The release bars on both revisions, after make signoff, and the layouts held to the release's digests

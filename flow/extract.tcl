@@ -60,8 +60,10 @@ proc lef_cut_resistance {name} {
 }
 
 
-# Route again every net whose extracted resistor network leaves a pin apart from the rest. The extractor can miss
-# where a wire starts on another one (seen on a spare tie net), and sign-off then reads the net as open.
+# Route again every net whose extracted resistor network leaves a pin apart from the rest. The extractor orders each
+# wire first, and where several stored wire ends meet at one point and a path starts on the end of the one before,
+# the ordering can drop the only link to one of them (seen on a spare tie net on Metal2). Sign-off then reads the
+# net as open. The new route is stored in another order.
 proc route_open_nets {stage} {
   set block [ord::get_db_block]
   for {set round 1} {1} {incr round} {

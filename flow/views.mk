@@ -6,9 +6,10 @@ VIEWS ?= $(VIEW_BUILD)/views
 VIEW_WORK ?= $(VIEW_BUILD)/views_work
 VIEW_LOGS ?= $(VIEW_BUILD)/logs
 VIEW_MARGIN_PS ?= 10
+VIEW_OPTIMISM_PS ?= 2
 
 # Drivers on every data input for the port check. The first must be the constraints' own driver.
-VIEW_CHECK_DRIVERS ?= sg13g2_buf_4 sg13g2_buf_1
+VIEW_CHECK_DRIVERS ?= sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_16
 
 # Liberty corners: kit views and the name of each model's library
 VIEW_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
@@ -18,11 +19,18 @@ VIEW_PVT_slow := slow_1p08V_125C
 VIEW_PVT_typ := typ_1p20V_25C
 VIEW_PVT_fast := fast_1p32V_m40C
 
-# Data input transitions (ns) at which each corner's setup and hold are written. They span the edges that
-# sg13g2_buf_1 to sg13g2_buf_16 give into 3 to 10 fF at that corner.
-VIEW_SLEWS_slow := 0.020 0.050 0.080
-VIEW_SLEWS_typ := 0.013 0.032 0.051
-VIEW_SLEWS_fast := 0.009 0.021 0.033
+# Table axes of each corner. The data inputs' transitions (ns) run from the edge that an sg13g2_buf_16 gives at
+# a pin to the edge of an sg13g2_buf_1 into 78 fF, which is 0.5 ns at slow, and the clock pins' from a sharp edge
+# to that of an sg13g2_buf_1 into 38 fF, which is 0.25 ns at slow. The points between are the kit's own table
+# points, where the input buffers' delays bend. The loads (pF) run from none to the output buffers' second table
+# point past 0.1 pF, with two points below 5 fF, where the flat delay bends at the port's own capacitance.
+VIEW_SLEWS_slow := 0.020 0.0966 0.174 0.3294 0.500
+VIEW_SLEWS_typ := 0.013 0.0966 0.174 0.330
+VIEW_SLEWS_fast := 0.010 0.0966 0.174 0.210
+VIEW_CLOCK_SLEWS_slow := 0.0 0.0966 0.174 0.250
+VIEW_CLOCK_SLEWS_typ := 0.0 0.0966 0.165
+VIEW_CLOCK_SLEWS_fast := 0.0 0.0966 0.105
+VIEW_LOADS := 0.0 0.0025 0.005 0.0936 0.156
 
 # Models for each mode at each corner. Scan shift ties scan_en and test_mode to 1, which would take their arcs out
 # of the model, so its model and check leave those two ports free.
@@ -78,29 +86,30 @@ $(VIEW_WORK)/$(VIEW_NAME)_%.readback: $(VIEWS)/$(VIEW_NAME)_%.sdc
 
 # One session per mode and corner, with only that corner loaded
 VIEW_CASE_ENV = $(VIEW_ENV) VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_FREE_PORTS="$(VIEW_FREE_$(view_mode))" \
-  VIEW_LIBS="$(VIEW_LIBS_$(view_corner))"
+  VIEW_LIBS="$(VIEW_LIBS_$(view_corner))" VIEW_SLEWS="$(VIEW_SLEWS_$(view_corner))" \
+  VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS_$(view_corner))" VIEW_LOADS="$(VIEW_LOADS)"
 $(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEW_SOURCE) $(VIEW_SDCS) $(VIEW_LAYOUT) $(FLOW_DIR)/views_model.tcl
-	$(VIEW_CASE_ENV) VIEW_PVT=$(VIEW_PVT_$(view_corner)) VIEW_SLEWS="$(VIEW_SLEWS_$(view_corner))" $(OPENROAD) -log $(VIEW_LOGS)/views_model_$*.log $(FLOW_DIR)/views_model.tcl
+	$(VIEW_CASE_ENV) VIEW_PVT=$(VIEW_PVT_$(view_corner)) $(OPENROAD) -log $(VIEW_LOGS)/views_model_$*.log $(FLOW_DIR)/views_model.tcl
 
 # Port timing flat and through the model with each driver, compared within the margin
-VIEW_CHECK_ENV = VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) VIEW_CHECK_DRIVERS="$(VIEW_CHECK_DRIVERS)"
+VIEW_CHECK_ENV = VIEW_MARGIN_PS=$(VIEW_MARGIN_PS) VIEW_OPTIMISM_PS=$(VIEW_OPTIMISM_PS) VIEW_CHECK_DRIVERS="$(VIEW_CHECK_DRIVERS)"
 $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports: $(VIEW_SOURCE) $(VIEW_SDCS) $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
 	$(VIEW_CASE_ENV) $(VIEW_CHECK_ENV) VIEW_SIDE=flat $(OPENROAD) -log $(VIEW_LOGS)/views_ports_flat_$*.log $(FLOW_DIR)/views_ports.tcl
 
 $(VIEW_WORK)/$(VIEW_NAME)_ports_%.txt: $(VIEW_WORK)/$(VIEW_NAME)_flat_%.ports $(VIEWS)/$(VIEW_NAME)_%.lib $(VIEW_LAYOUT) $(FLOW_DIR)/views_ports.tcl
 	$(VIEW_CASE_ENV) $(VIEW_CHECK_ENV) VIEW_SIDE=model $(OPENROAD) -log $(VIEW_LOGS)/views_ports_model_$*.log $(FLOW_DIR)/views_ports.tcl
 
-# Worst difference of each kind for every mode, corner and driver. A summary line of another form fails.
+# Largest difference and largest optimism of each port group and kind for every mode, corner and source, over
+# the tables' points or with a driver. A worst line of another form fails.
 $(VIEW_WORK)/$(VIEW_NAME)_ports.txt: $(foreach case,$(VIEW_CASES),$(VIEW_WORK)/$(VIEW_NAME)_ports_$(case).txt)
-	@{ echo "$(VIEW_NAME) Liberty models against flat timing with derates, worst difference model less flat (ps)"; \
-	  printf "%-6s %-6s %-14s %-24s %-24s %-30s %-30s\n" mode corner driver setup hold clock_to_output_max clock_to_output_min; \
-	  awk -v drivers=" $(VIEW_CHECK_DRIVERS) " ' \
-	    $$1 == "summary" && NF == 12 && index(drivers, " " $$4 " ") { \
-	      printf "%-6s %-6s %-14s %-24s %-24s %-30s %-30s\n", $$2, $$3, $$4, $$5 " " $$6, $$7 " " $$8, $$9 " " $$10, $$11 " " $$12; next } \
-	    $$1 == "summary" { print "views: summary line not understood in " FILENAME ": " $$0 > "/dev/stderr"; status = 1 } \
-	    END { exit status }' $^; } > $@.tmp
-	@test $$(grep -c . $@.tmp) -eq $$(( $(words $^) * $(words $(VIEW_CHECK_DRIVERS)) + 2 )) || \
-	  { echo "views: a port report lacks the summary line of a driver"; exit 1; }
+	@{ echo "$(VIEW_NAME) Liberty models against flat timing with derates, model less flat (ps), and the largest optimism (ps)"; \
+	  printf "%-6s %-6s %-14s %-22s %-20s %-26s %-26s\n" mode corner source group figure difference optimism; \
+	  awk ' \
+	    $$1 == "worst" && NF == 10 { \
+	      printf "%-6s %-6s %-14s %-22s %-20s %-26s %-26s\n", $$2, $$3, $$4, $$5, $$6, $$7 " " $$8, $$9 " " $$10; count[FILENAME]++; next } \
+	    $$1 == "worst" { print "views: worst line not understood in " FILENAME ": " $$0 > "/dev/stderr"; status = 1 } \
+	    END { for (i = 1; i < ARGC; i++) if (!count[ARGV[i]]) { print "views: no worst line in " ARGV[i] > "/dev/stderr"; status = 1 } \
+	      exit status }' $^; } > $@.tmp
 	@mv $@.tmp $@ && cat $@
 
 # Abstract and netlists against the database

@@ -6,7 +6,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 LANE_B_BAND ?=
 
 OWN_CHECKS := check-voltage-flops check-voltage-slack check-clock-slots clock-report clock-power check-tm2 scan-shift xcheck \
-  check-pin-cap check-spare-ties
+  check-pin-cap check-spare-ties wire-shapes
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -44,11 +44,22 @@ check-pin-cap:
 check-spare-ties:
 	BUILD=$(BUILD) $(CHECK_OPENROAD) scripts/check_spare_ties
 
+# Nets that the extractor's wire ordering would split, although their wires are connected
+wire-shapes:
+	scripts/wire_shapes $(BUILD)/final.odb
+
+# The worst setup and hold paths by stage, on the parasitics of the sign-off run in $(SIGNOFF_OUT)
+# The report goes to $(BUILD)/reports/worst_paths.txt unless WORST_PATHS_OUT names another file
+.PHONY: worst-paths eco-worst-paths
+
+worst-paths:
+	BUILD=$(BUILD) SPEF_DIR=$(SIGNOFF_OUT)/srme/parasitics WORST_PATHS_OUT=$(WORST_PATHS_OUT) $(CHECK_OPENROAD) scripts/worst_paths
+
 # The ECO revision's own checks. The voltage reserve is the ECO's to spend and 12 of its spare flops are taken,
 # so check_voltage_slack and check_clock_slots do not apply to it.
 ECO_BUILD ?= build/srme_eco
 ECO_OWN_CHECKS := eco-check-voltage-flops eco-clock-report eco-clock-power eco-check-tm2 eco-scan-shift eco-xcheck eco-gds-layers \
-  eco-check-pin-cap eco-check-spare-ties
+  eco-check-pin-cap eco-check-spare-ties eco-wire-shapes
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 
@@ -79,7 +90,15 @@ eco-check-pin-cap:
 eco-check-spare-ties:
 	BUILD=$(ECO_BUILD) $(CHECK_OPENROAD) scripts/check_spare_ties
 
+eco-wire-shapes:
+	scripts/wire_shapes $(ECO_BUILD)/final.odb
+
 # Compare the two revisions' GDS layer by layer, and fail if a layer below Metal1 differs
 eco-gds-layers:
 	python3 scripts/gds_layers $(BUILD)/final.gds $(ECO_BUILD)/final.gds --threads 4 --expect-identical front-end \
 	  --out $(ECO_BUILD)/reports/gds_layers.rst
+
+# The ECO revision's worst paths, to $(ECO_BUILD)/reports/worst_paths.txt unless ECO_WORST_PATHS_OUT names another file
+eco-worst-paths:
+	BUILD=$(ECO_BUILD) SPEF_DIR=$(SIGNOFF_OUT)/srme_eco/parasitics WORST_PATHS_OUT=$(ECO_WORST_PATHS_OUT) $(CHECK_OPENROAD) \
+	  scripts/worst_paths
