@@ -247,12 +247,14 @@ proc port_group {port} {
 }
 
 # The model is optimistic where it asks less setup or hold, or gives a shorter latest or a longer earliest
-# clock-to-output, than flat timing
+# clock-to-output, than flat timing. An output transition is optimistic either way, since a faster edge shortens
+# the chip's setup paths from the port and a slower one lengthens its hold paths.
 proc optimism {kind difference} {
   switch $kind {
     setup - hold - clock_to_output_max { return [expr {-$difference}] }
     clock_to_output_min { return $difference }
-    default { return 0.0 }
+    transition { return [expr {abs($difference)}] }
+    default { error "views: no optimism defined for $kind" }
   }
 }
 
