@@ -60,10 +60,10 @@ The drive input and the model output have no synchronizers, so the blocks on
 either side must run on ``clk`` and meet the port budgets of the interface
 specification, section Ports. The register port is synchronous to
 ``host_clk``. Every input is budgeted for an ``sg13g2_buf_4`` driver and every
-output for a 20 fF load. Every input pin drives one buffer beside it, and the
-Liberty models hold for any driver from ``sg13g2_buf_1`` up (see Using the
-timing model). A smaller load is safe, and a larger one needs the block's
-timing rechecked.
+output for a 20 fF load. Every input pin drives one buffer beside it. Where
+your drivers or loads differ from the budget's, time the ports with the
+Liberty models, which cover input edges up to 0.5 ns and loads up to 156 fF at
+slow (see Using the timing model).
 
 Run ``host_clk`` at its 50 MHz. The register port's behaviour at the pins was
 proved for 2 or 3 ``clk`` edges in each ``host_clk`` cycle, a host clock of 38
@@ -109,7 +109,8 @@ for a revision from its routed database and stream (``final.odb`` and
 with ``make final`` first. It runs 24 OpenROAD timing sessions, most of them
 side by side. With four sessions at a time at two threads each
 (``-j4 NUM_THREADS=2``, as in the commands below and in ``make signoff``), it
-took about two minutes a revision in the release 1.1 run (runs/080).
+took about 19 minutes a revision in the release 1.5 run (runs/088), since
+each model and each side of the check is timed at every point of its tables.
 
 .. code-block:: sh
 
@@ -205,37 +206,89 @@ corners of the kit. Each library is named after its file and its corner.
 The ECO revision's libraries begin with ``srme_eco_`` in the same way. Every
 model's cell is ``srme``, so load one mode's models at a time.
 
-A model is written from its mode's constraint file with a sharp edge at both
-clock pins and, in place of the constraints' driver, a set input transition on
-every data input. In ``func``,
-``scan_en`` and ``test_mode`` keep their case analysis at 0, because the chip
-ties them off in operation, so the ``func`` models have no arcs on them. In
-``shift`` both are left free. ``srme_shift.sdc`` holds them at 1 by case
-analysis, which would remove their arcs, and the chip must time the paths
+A model is written from its mode's constraint file with a set input transition
+in place of the constraints' driver on every data input and clock pin. In
+``func``, ``scan_en`` and ``test_mode`` keep their case analysis at 0, because
+the chip ties them off in operation, so the ``func`` models have no arcs on
+them. In ``shift`` both are left free. ``srme_shift.sdc`` holds them at 1 by
+case analysis, which would remove their arcs, and the chip must time the paths
 that switch them between shift and capture.
 
-OpenSTA's ``write_timing_model`` sets the derates aside, so each session
-writes the model three times: on the computed delays, on delays annotated from
-an SDF that the mode's derates scale (0.95 on the early and 1.05 on the late
-delays of every cell and net), and once more with ideal clocks. The setup and
-hold values come from the derated writes and every delay arc from the first.
-The ideal clocks serve the arcs from a port to the registers of the other
-clock (``scan_en`` and ``test_mode`` to ``host_clk`` in ``shift``), because
+OpenSTA's ``write_timing_model`` sets the derates aside, so the setup and hold
+values are written on delays annotated with the mode's derates (0.95 on the
+early and 1.05 on the late delays of every cell and net). The wires take them
+from a scaled SDF. Every cell arc is annotated from its own computed delay,
+because an SDF keeps one delay for each output edge of a pin pair and so loses
+the input edge of a non-unate arc, such as a mux select. The cells' timing
+checks keep their library values at the computed transitions. The arcs from a
+port to the registers of the other clock (``scan_en`` and ``test_mode`` to
+``host_clk`` in ``shift``) are written once more with ideal clocks, because
 the constraints bound those crossings without clock latency
-(``set_max_delay -ignore_clock_latency``). The derated and ideal-clock writes
-are made once for each of three input transitions (20, 50 and 80 ps at slow,
-13, 32 and 51 ps at typical, 9, 21 and 33 ps at fast), which span an
-``sg13g2_buf_16`` into 3 fF to an ``sg13g2_buf_1`` into 10 fF at that corner.
-Each setup and hold value is then a table over the data pin's transition
-(``constrained_pin_transition``), so your timer applies the block's
-sensitivity to your driver's edge. The values are linear in the transition to
-within 0.4 ps.
+(``set_max_delay -ignore_clock_latency``), and take their checks from the SDF,
+since an ideal clock would time them at a sharp clock edge. These writes are
+made at every point of the tables below, so each setup and hold value is a
+table over the data pin's transition (``constrained_pin_transition``) and the
+clock pin's (``related_pin_transition``). The clock tree delay of each clock
+pin comes from writes without derates, as a table over the clock pin's
+transition.
+
+The clock-to-output delays and output transitions are timed flat without
+derates, from the clock pin to the port, at each clock pin transition and
+load, and become tables over both (``input_net_transition`` and
+``total_output_net_capacitance``). The writer's own output tables are the
+output buffer's library table at the port's load plus the pin's capacitance.
+Flat timing holds the delay level until the port's load passes about that
+capacitance (2 to 5 fF) and then rises along the buffer's table, so the
+writer's values were up to 7 ps late at 156 fF. The output pins therefore
+declare no capacitance, and the tables count your net's load alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - data pin transition (ns)
+     - clock pin transition (ns)
+     - load (pF)
+   * - slow
+     - 0.020, 0.0966, 0.174, 0.3294, 0.500
+     - 0, 0.0966, 0.174, 0.250
+     - 0, 0.0025, 0.005, 0.0936, 0.156
+   * - typical
+     - 0.013, 0.0966, 0.174, 0.330
+     - 0, 0.0966, 0.165
+     - the same
+   * - fast
+     - 0.010, 0.0966, 0.174, 0.210
+     - 0, 0.0966, 0.105
+     - the same
+
+The data pin transitions run from the edge that an ``sg13g2_buf_16`` gives
+into a pin of about 6 fF (24, 16 and 11 ps at slow, typical and fast, rounded
+down) to the edge of an ``sg13g2_buf_1`` into 78 fF, which is 0.5 ns at slow
+and 0.324 and 0.209 ns at typical and fast (rounded up). The clock pin
+transitions run from a sharp edge to that of an ``sg13g2_buf_1`` into 38 fF,
+0.25 ns at slow and 0.162 and 0.104 ns at typical and fast. Both edges are
+read from the kit's Liberty tables of the two buffers with their sharpest
+input (18.6 ps), so the same drivers and nets set the range at each corner.
+The points between are the kit's own table points (0.0966, 0.174 and
+0.3294 ns), where the delays of the input and root buffers bend, so your
+timer's interpolation between the model's points follows flat timing. The
+loads run from none past 100 fF to 156 fF, a table point of the output buffers
+(``sg13g2_buf_4``), with its point at 93.6 fF between, and two points below
+5 fF where the flat delay bends.
+
+Each input pin declares ``max_transition`` at its table's end (0.5 ns on the
+data inputs and 0.25 ns on ``clk`` and ``host_clk`` at slow), and each output
+``max_capacitance`` at 0.156 pF, so your timer flags an edge or a load beyond
+the tables. Each input pin's capacitance is that of the net inside as flat
+timing reads it, for a rising edge (``rise_capacitance``, also given as
+``capacitance``) and a falling edge (``fall_capacitance``).
 
 Checks
 ~~~~~~
 
 ``make views`` fails when any of these checks fails. The results below are
-from the views of release 1.4 (runs/087) for the base revision. The ECO
+from the views of release 1.5 (runs/088) for the base revision. The ECO
 revision's timing figures agree with them to within 1 ps, and its instance
 counts are the same, since it holds the same cells.
 
@@ -244,7 +297,7 @@ counts are the same, since it holds the same cells.
 
    * - view
      - checked against
-     - result in release 1.4
+     - result in release 1.5
    * - netlist
      - the database's ports, bit by bit, with their directions, and its
        instances of each master: in ``srme.v`` those that drive a signal, in
@@ -273,8 +326,9 @@ counts are the same, since it holds the same cells.
    * - timing model
      - the netlist's ports, and flat timing of the routed block with derates
        (below)
-     - 257 pins match in each of the six models. With ``sg13g2_buf_4`` and
-       with ``sg13g2_buf_1`` every port figure is within 6.8 ps (below).
+     - 257 pins match in each of the six models. At every table point and
+       midpoint every port figure is within 1.1 ps of flat timing, and with
+       each of three drivers within 1.9 ps, at most 1.7 ps optimistic (below).
    * - parasitics
      - none of their own
      - they are the parasitics that the constraint and timing model checks read
@@ -282,74 +336,88 @@ counts are the same, since it holds the same cells.
 The timing model check times each mode and corner twice: the routed block flat
 with its SPEF, and the Liberty model in a top that only wires its ports
 through. Both sides read the mode's constraints with each port delay set to
-zero on the port's own clock, 20 fF on every output, no driver on the clocks,
-and the mode's derates on the whole design, which is the setup that Using the
-timing model asks of you. In ``shift`` neither side holds ``scan_en`` or
-``test_mode`` by case analysis.
+zero on the port's own clock and the mode's derates on the whole design, which
+is the setup that Using the timing model asks of you. In ``shift`` neither side
+holds ``scan_en`` or ``test_mode`` by case analysis.
 
-Each side is timed once for every driver in ``VIEW_CHECK_DRIVERS``, which is
-placed on every data input in turn. The first is the constraints' own
-``sg13g2_buf_4``, and the check stops if the constraints name another cell. The second, ``sg13g2_buf_1``, stands for a weak
-driver in the chip. Every input's setup and hold and every output's latest and
-earliest clock-to-output delay are compared for each driver (492 figures a
-corner and driver in ``func``, 500 in ``shift``), and the check fails beyond
-10 ps (``VIEW_MARGIN_PS``) for any of them. Each mode and corner has a report
-of its own in the views' work folder (for example ``srme_ports_func_slow.txt``,
-or ``.failed`` where it fails) with the three worst figures of each kind for
-each driver and every figure beyond the margin. ``srme_ports.txt`` collects
-the worst difference of each kind for each mode, corner and driver. The table
-gives them for the base revision in ``func``, model less flat. ``shift``
-gives the same figures, and the ECO revision's agree to within 0.1 ps.
+Each side is timed at every point of the model's tables and at the midpoint
+between neighbouring points: every clock pin transition with every data input
+transition, with the load stepping along with the data transition, since no
+figure depends on both (63 settings at slow, 35 at typical and fast). Each side
+is then timed with each driver in ``VIEW_CHECK_DRIVERS`` on every data input,
+with the constraints' 20 fF loads and a sharp clock edge. The first driver is
+the constraints' own ``sg13g2_buf_4``, and the check stops if the constraints
+name another cell. ``sg13g2_buf_1`` stands for a weak driver in the chip and
+``sg13g2_buf_16`` for a strong one. At each setting, every input's setup and
+hold and every output's latest and earliest clock-to-output delay and its
+transition are compared, for the rising and the falling edge apart.
+
+The check fails where a figure differs from flat timing by more than 10 ps
+(``VIEW_MARGIN_PS``), or where the model is more than 2 ps optimistic
+(``VIEW_OPTIMISM_PS``), that is, asks less setup or hold, gives a shorter
+latest or a longer earliest clock-to-output delay, or gives an output
+transition more than 2 ps away from flat timing either way. Each mode and corner has a
+report of its own in the views' work folder (for example
+``srme_ports_func_slow.txt``, or ``.failed`` where it fails) with the three
+worst figures of each kind and every figure beyond the limits.
+``srme_ports.txt`` collects the largest difference and the largest optimism
+of each port group and figure for each mode, corner and source (the tables or
+a driver).
+
+The table gives the largest difference of each port group over all figures,
+settings and drivers, model less flat, for the base revision. The two modes
+give the same figures, and the ECO revision's agree with them to within
+0.1 ps. On the inputs the largest is a setup with ``sg13g2_buf_1``, and at the
+tables' own points and midpoints they are within 0.5 ps. On the outputs it is a
+clock-to-output delay at the tables' points or midpoints.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - driver
-     - setup (ps)
-     - hold (ps, ``host_req``)
-     - clock-to-output, latest (ps)
-     - clock-to-output, earliest (ps)
-   * - slow
-     - ``sg13g2_buf_4``
+   * - port group
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - drive input
+     - +1.9
+     - +1.4
      - +0.8
-     - -4.7
-     - -1.1
-     - -0.9
-   * - slow
-     - ``sg13g2_buf_1``
-     - +3.1 (``scan_in[6]``)
-     - -6.8
-     - -1.1
-     - -0.9
-   * - typ
-     - ``sg13g2_buf_4``
-     - +0.5
-     - -2.6
-     - -1.1
-     - -0.9
-   * - typ
-     - ``sg13g2_buf_1``
-     - +2.0
-     - -4.0
-     - -1.1
-     - -0.9
-   * - fast
-     - ``sg13g2_buf_4``
-     - +0.3
-     - -1.5
-     - -1.1
-     - -0.9
-   * - fast
-     - ``sg13g2_buf_1``
+   * - register port inputs
+     - +1.8
+     - +1.2
+     - +0.8
+   * - resets (``shift``)
+     - +1.4
      - +0.9
-     - -2.3
-     - -1.1
-     - -0.9
+     - +0.6
+   * - scan inputs
+     - +1.6
+     - +1.1
+     - +0.7
+   * - model outputs
+     - +1.0
+     - +0.8
+     - +0.4
+   * - register port outputs
+     - +1.1
+     - +0.6
+     - +0.4
+   * - scan outputs
+     - +0.8
+     - +0.5
+     - +0.3
+
+The model is most optimistic on the hold of ``in_vdc[1]`` with an
+``sg13g2_buf_1`` at slow, by 1.7 ps. Your timer drives the pin's capacitance as
+one lumped load, while flat timing sees the short resistive net behind the
+pin, so a weak driver's edge reads a little slower through the model. At the
+tables' points and midpoints the most optimistic figure is an earliest
+clock-to-output delay, by 1.0 ps (``host_rdata[19]``; 1.1 ps at
+``out_current_a[13]`` on the ECO revision). The output transitions agree to
+within 0.9 ps.
 
 The check has failed on these inputs, which shaped the models. The first four
-were run on the release 1.0 layout.
-
+were run on the release 1.0 layout and the last seven on release 1.4's.
 
 - A ``func`` model at slow with its setup and hold values taken from the write
   without derates failed at 184 figures, by up to -260.6 ps of setup and
@@ -379,6 +447,36 @@ were run on the release 1.0 layout.
   weak driver an 854 ps edge, far beyond the tables, which the long input net
   never shows the buffer inside. Release 1.4's boundary buffers keep every
   input pin under 10 fF.
+- Release 1.4's models fail this check in both modes at every corner, on
+  both revisions. Over the tables they differ by up to -230.9 ps of hold at
+  ``host_req`` (slow, 0.25 ns clock edge), since their setup and hold and
+  their clock-to-output delays take no account of the clock pin's transition.
+  With the constraints' drivers, loads and a sharp clock edge they differ by
+  -14.3 ps of hold at ``host_req`` (rising), -56.8 ps of setup at
+  ``test_mode`` in ``shift`` (falling), and +6.8 ps of latest clock-to-output
+  delay at ``out_current_c[5]``, whose earliest delay is 6.2 ps optimistic.
+- ``host_req``'s hold was 13.3 ps short rising and 3.9 ps falling even at the
+  table's own transitions. The derated writes took the cells' checks from the
+  SDF, and ``read_sdf`` gives a hold check the value at the latest data
+  transition, while flat timing computes it on the transition of the earliest
+  path. At ``u_host_port.state[0]`` the two differ by 13 ps.
+- ``test_mode``'s setup in ``shift`` read 57 ps short, falling, with the SDF's
+  checks left out. Its path to the reset pins passes a mux's select, whose
+  arcs the SDF held as one delay for each output edge.
+- ``scan_en``'s setup in ``shift`` read 36 ps long when the ideal-clock write
+  also left the SDF's checks out, since an ideal clock times them at a sharp
+  clock edge.
+- Output tables taken from the writer differed by +7.0 ps at 156 fF and by
+  up to +6.3 ps on the earliest clock-to-output delay (``out_flux_a[0]``).
+  Measured from flat timing with the pin's capacitance kept and points at 0,
+  93.6 and 156 fF only, they still differed by up to +3.2 ps at a midpoint and
+  +5.2 ps at the constraints' 20 fF, below the load where the flat delay
+  bends.
+- With the larger of the rising and falling capacitance on each input pin,
+  an ``sg13g2_buf_1`` read the hold up to 3.6 ps optimistic.
+- A model with the first value of ``host_req``'s rising hold table made 5 ps
+  smaller failed at that point (-5.0 ps), at the two midpoints beside it
+  (-2.5 and -2.2 ps) and with each driver.
 
 Antenna data
 ~~~~~~~~~~~~
@@ -497,21 +595,24 @@ model gives that delay on each clock pin, without derates.
      - insertion delay, fast
      - pin capacitance, slow
    * - ``clk``
-     - 2.93 to 4.23 ns
-     - 1.80 to 2.60 ns
-     - 1.17 to 1.70 ns
+     - 2.93 to 4.23 ns, 3.05 to 4.35 ns
+     - 1.80 to 2.60 ns, 1.87 to 2.67 ns
+     - 1.17 to 1.70 ns, 1.21 to 1.74 ns
      - 9.8 fF
    * - ``host_clk``
-     - 1.21 to 1.95 ns
-     - 0.75 to 1.19 ns
-     - 0.49 to 0.77 ns
+     - 1.21 to 1.95 ns, 1.33 to 2.08 ns
+     - 0.75 to 1.19 ns, 0.82 to 1.28 ns
+     - 0.49 to 0.77 ns, 0.53 to 0.82 ns
      - 6.5 fF
 
-These are the base revision's figures from release 1.4 (runs/087), the
-earliest and latest of the rising and falling values. Each clock pin drives
+These are the base revision's figures from release 1.5 (runs/088), the
+earliest and latest of the rising and falling values with a sharp edge at the
+pin and at the table's end (0.25 ns at slow, 0.165 ns at typical, 0.105 ns at
+fast). Each clock pin drives
 only its root buffer, an ``sg13g2_buf_8`` for ``clk`` and an ``sg13g2_buf_4``
 for ``host_clk``, beside the pin. The ECO revision's figures agree with them
-to within 10 ps and 1 fF.
+to within 18 ps (the latest ``clk`` insertion at slow, 4.244 ns against
+4.226 ns) and 1 fF.
 
 A path from a port on one clock to the block's registers on the other crosses
 between asynchronous clocks. Bound it as the block's constraints do, with
@@ -521,15 +622,15 @@ between asynchronous clocks. Bound it as the block's constraints do, with
 arcs from ``scan_en`` and ``test_mode`` to ``host_clk`` hold no clock latency
 for that reason.
 
-The model's setup and hold values are tables over the data pin's transition,
-so your timer moves them with your driver's edge. Your timer computes the
-driver's delay into the pin capacitance as one lumped load. Every input pin
-drives one buffer within about 21 um of it, so the lumped load differs little
-from the short resistive net inside, and any driver from ``sg13g2_buf_1`` up
-gives flat timing within the check's 10 ps (see Checks). The tables end at
-80 ps at slow (50 ps at typical, 33 ps at fast), and OpenSTA extends them in a
-straight line. A timer that holds the end value instead is optimistic on
-setup for a slower edge, so drive each input with an edge within the table.
+The model's setup and hold values are tables over the data pin's and the clock
+pin's transition, and its clock-to-output delays over the clock pin's
+transition and your load, so your timer moves them with your edges and nets.
+Your timer computes a driver's delay into the input pin's capacitance as one
+lumped load. Every input pin drives one buffer within about 21 um of it, so the
+lumped load differs little from the short resistive net inside, and any driver
+from ``sg13g2_buf_1`` up gives flat timing within 2 ps (see Checks). Keep every
+edge within the pins' ``max_transition`` and every load within 156 fF, where
+the tables end, and time the block flat for anything beyond.
 ``scan_en`` is a single buffer's input on both revisions, since the ``Vd``
 flops are spare flops whose scan enables the base already takes from the
 buffered scan-enable net.
@@ -543,7 +644,11 @@ What the views leave out
 - The timing models hold no internal paths and no power data.
 - Each clock-to-output arc is written from the latest path to its output, so
   the earliest clock-to-output delay is that path's delay with your early
-  derate. It agrees with flat timing to within 0.7 ps on both revisions.
+  derate. It agrees with flat timing to within 1.1 ps on both revisions
+  (runs/088).
+- The output transition tables are held to 2 ps of flat timing either way,
+  since a faster edge is optimistic for your setup paths from the port and a
+  slower one for your hold paths.
 - In ``func`` the reset inputs carry their recovery check as a setup arc and
   no removal check, because the ``func`` constraints take the hold relation
   off the raw reset pins. Those constraints give them no port delay, so the

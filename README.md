@@ -13,22 +13,19 @@ as a tall strip, four times as tall as wide.
 ![Routed srme, west SRAM column and the logic column east of it](runs/srme_routed.png)
 
 The ECO revision `srme_eco` adds the power devices' voltage drop `Vd`, a
-12-bit register at 0x0008, to the voltage selection (doc/eco.rst). The base
-layout carries a pool of 984 spare cells, and the ECO revision is made from
-them in metal and vias alone, so both revisions share every layer up to and
-including the contacts. Both revisions are handed over with GDS, netlists, an
-abstract LEF, Liberty models, SPEF and SDC, written by `make views`
-(doc/integration.rst).
+12-bit register at 0x0008, to the voltage selection (ECO plan). It is made
+from the base layout's 984 spare cells in metal and vias alone, so both
+revisions share every layer up to and including the contacts. Both are handed
+over with GDS, netlists, an abstract LEF, Liberty models, SPEF and SDC, written
+by `make views` (integration notes).
 
 ## Targets and results
 
-The RTL was frozen at commit 2ec4f2f (runs/003) and changed once since, at
-d7be399, for design review R16 (runs/005). The base revision `srme` and the ECO
-revision `srme_eco` (the customer's functional ECO, made in metal and vias on
-the base's routed database by `flow/eco.tcl`) come from release 1.4: one `make
-signoff` at commit 0000a69 from a clean checkout, with an empty build folder and
-an empty `HOME`, then `make release` (runs/087). Each figure below is from that
-run unless a row names another.
+The masks are release 1.4's: one `make signoff` at commit 0000a69 from a clean
+checkout, then `make release` (runs/087). Release 1.5 rebuilt the same layouts
+from a clean checkout at commit aa2f3cf, matching release 1.4's digests, with
+new timing models and records (runs/088). Each figure below is from the release
+1.5 run, and every layout figure is also release 1.4's.
 
 | target | specification | `srme` | `srme_eco` |
 |---|---|---|---|
@@ -49,91 +46,56 @@ run unless a row names another.
 | DRC, LVS, antennas | kit decks, no waiver | 0, 0, 0 | 0, 0, 0 |
 | ECO cells | at most 300 added or moved; clock tree and SRAMs frozen | 984 spare cells and 325 spare ties in the layout, the longest spare tie net 60 um | 0 added, 0 moved, 0 resized, 0 removed (fill included); `frozen` passes with `placement` and `base_layers` |
 | ECO masks | metal and via layers only, every layer below Metal1 shared | | Activ, GatPoly, Cont, pSD and NWell identical to the base; Metal1 to TopMetal1 and Via1 to TopVia1 differ (`scripts/gds_layers`) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | 96.7%, 100% |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% |
 | coverage | 90% of lines and branches | 98.6% lines, 97.2% branches | 98.7% lines, 97.2% branches |
 
 ## Status
 
-Both revisions are signed off: the release 1.4 run (runs/087) ended with
-`SIGNOFF PASS srme` and `SIGNOFF PASS srme_eco`, and every own check passed on
-both. `signoff/pending` is empty. `make release` (`signoff run --release` and
-the layout digests) then passed on both, against the digests of a second
-clean build of the same commit.
+Both revisions are signed off: the release 1.5 run (runs/088) ended with
+`SIGNOFF PASS srme` and `SIGNOFF PASS srme_eco`, every own check passed on
+both, and `make release` passed on both with the layouts equal to release
+1.4's digests. `signoff/pending` is empty.
 
-Every port has one buffer fixed within 25 um of its pin, so every input pin
-presents at most 8.1 fF at slow (release 1.3: up to 135 fF on the drive input
-and 167 fF on `host_clk`), and the Liberty models, whose setup and hold now
-follow the pin's transition, agree with flat timing within 6.8 ps for any
-driver from `sg13g2_buf_1` up. Each spare tie serves spares within 60 um.
+The Liberty models hold setup and hold as tables over the data pin's
+transition (to 0.5 ns at slow) and the clock pin's (to 0.25 ns), and
+clock-to-output and output transition over the clock pin's transition and the
+load (to 156 fF), and declare those ends as pin limits. They agree with flat
+timing within 1.1 ps at every table point and midpoint and within 1.9 ps with
+drivers from `sg13g2_buf_1` to `sg13g2_buf_16`, and are at most 1.7 ps
+optimistic anywhere the check looks (runs/088).
 
-What is known and left as it is:
+Open items, each left as it is:
 
-- Mutant 11 (`u_host_port.finish` without its state term) survives on both
-  revisions, and `make prove-mutant-11` proves it equal to the register port
-  at the pins under the interface's rules (abc pdr, about a minute, outside
-  CI; runs/087). The proof covers the host side, the synchronizers, the access
-  unit and the sequencer, with the lanes' read-back data constrained by the
-  register map rather than proved, and it holds for 2 or 3 `clk` edges per
-  `host_clk` cycle (a host clock of 38 to 57 MHz with `clk` at 115 MHz). With
-  one `clk` edge per `host_clk` cycle, outside the interface's clocks, a
-  trace shows a status read after a model reset acknowledged with the late
-  done of the read before it, so the original returns 0x0 for 0x5 and the
-  mutant differs from it. With four edges one lemma of the proof fails, and no
-  pin difference was found there, which is not proved.
-- Control mutant 97 (`port_capture` held at 1 in the capture enable of lane
-  C's even current bank) survived in the base's `make signoff` run of release
-  1.3, as in earlier releases, when the command's analysis that sets such a
-  mutant aside did not finish. In release 1.4 the command set it aside in both
-  revisions' runs. It only reloads the capture register from an SRAM output
-  that still holds the last word read.
-- The ECO's routing moved neighbouring wires: a base path beside it lost
-  0.07 ns in a trial, and the routed repair of the base therefore repairs
-  setup to +0.4 ns. The spread of `clk` reads 0.449 ns on the ECO layout
-  against 0.430 ns on the base, with the same tree.
-- Gates of the old cones that the ECO leaves without loads stay in place
-  (93). Every input of theirs that live logic drives is tied to a tie whose
-  net stays within 100 um (188 inputs), and the other 80 are driven by such
-  gates, so none switches.
-- Lane B's read-back region holds two spare diodes. In a trial ECO on an
-  earlier base six antenna pins around it took diodes up to 419 um away
-  (runs/087), and the ECO now looks up to 600 um when the nearer ones are
-  taken. The release's ECO needed four, all within 300 um.
-- The pool serves logic and ungated `clk` registers near the regions that the
-  specification names. A change that needs a `host_clk` register, a gated
-  register or a register outside lane B needs new front-end masks.
-- Releases 1.0 and 1.1 do not repeat: `optimize_mirroring` decided the
-  orientation of five clock buffers differently between runs on the same
-  inputs (runs/080). Since commit 90c4582 the flow leaves it out. Two builds
-  of one commit from empty build folders at 8 threads give the same DEF and GDS
-  for both revisions (runs/082, runs/084 and runs/086), and `make release`
-  holds the layout to `runs/release_digests.txt`.
-- The sign-off's `clock_skew_ns` figure is 0.500 ns in release 1.4 (0.498 ns
-  in release 1.3), while the spread of the register clock pins of `clk` that
-  the specification limits is 0.430 ns. The clock pin slew at the typical
-  corner is 119 ps against the command's 150 ps.
-- The flow's extractor can read a routed net as two pieces where a wire
-  starts on another one, which sign-off's parasitics check then fails (one
-  spare tie net in a release 1.4 build). The routed repair and the ECO now
-  find such nets in their own extraction and route them again; the cause in
-  the extractor was not traced.
-- The routed repair lifts early `clk` branches only as far as their own
-  latest register stays within 0.02 ns of the latest, since a wide branch
-  lifted by whole pads once set a new latest register (spread 0.513 ns in a
-  release 1.4 build).
-- Most `host_clk` flops are placed in the foot of lane A rather than in the
-  south region.
-- IR drop is fed over all the block's TopMetal1 pins (the command's default);
-  the chip's feed points are not known here.
-
-The runs that led here are recorded in `runs/`: the outline at 52% (runs/040),
-the flow's timing on sign-off's parasitics (runs/041), the clock tree balanced
-by branch (runs/042), balanced scan chains and shared tie cells (runs/043), the
-ECO on the routed base (runs/050), release 1.0 (runs/060), the bench's build
-time (runs/070), release 1.1 (runs/080), the bench's check of read data
-held through the acknowledge (runs/081), the flow made to repeat (runs/082),
-the clock tree's power (runs/083), release 1.2 (runs/084), the spare cell pool
-and the metal-only ECO (runs/085), release 1.3 (runs/086) and release 1.4
-with its boundary buffers and trials (runs/087).
+- Control mutant 97 (lane C's even current bank reloading its capture
+  register every cycle) survived on both revisions in the release 1.5 run, at
+  95% against the bar of 70%, where release 1.4's run had set it aside as
+  changing only unused reads. The bench is the locked one (runs/080,
+  runs/088).
+- Mutant 11 survives on both revisions. `make prove-mutant-11` proves it
+  equal at the pins for 2 or 3 `clk` edges per `host_clk` cycle, with the
+  lanes' read-back data constrained by the register map rather than proved
+  (runs/087).
+- The worst setup path of both revisions is lane A's s2 path from one s1
+  capture flop to the `row_value` registers, which are placed about 870 um
+  south of it (+0.419 ns, ECO +0.397 ns). Moving those registers into lane A's
+  band is the first change that would gain margin (runs/088).
+- The flow's extractor can read a connected net as two pieces where several
+  wire ends meet on Metal2, a defect of its wire ordering. The flow routes such
+  nets again and `scripts/wire_shapes` finds them; none is in either release
+  layout (runs/088).
+- The ECO layout's `clk` spread is 0.449 ns against 0.430 ns on the base with
+  the same tree, and lane B's read-back region holds only two spare diodes
+  (runs/087).
+- The ECO leaves 93 dead gates of the old cones in place, each live-driven
+  input tied, so none switches (runs/087). The spare pool serves only logic and
+  ungated `clk` registers in the regions that the specification names.
+- The sign-off's `clock_skew_ns` figure (0.500 ns) counts more than the spread
+  of register clock pins that the specification limits (0.430 ns), and IR drop
+  is fed over all TopMetal1 pins, since the chip's feed points are not known
+  (runs/087).
+- A model's earliest clock-to-output uses its latest path's delay, and the
+  model's input pins are lumped loads, which reads up to 1.7 ps optimistic
+  on hold with an `sg13g2_buf_1` driver (runs/088; integration notes, section Checks).
 
 ## Releases
 
@@ -144,16 +106,7 @@ with its boundary buffers and trials (runs/087).
 | 1.2 | 773cb44 | runs/084 | clock power: delay behind the clock gates and in delay cells, trees of `sg13g2_buf_2` and `sg13g2_buf_4`, the SRAMs' lead held at their capture flops (15.42 mW, 3.70 mW in the clock tree). A flow without `optimize_mirroring`, whose layout repeats and is held to committed digests. The ECO revision's `scan_en` keeps the base's pin load. Same RTL and constraints |
 | 1.3 | 7a0bb7a | runs/086 | a pool of 984 spare cells (816 gates of 14 types, 96 buffers, 24 delay cells, 24 diodes, 24 scan flops on three lane-B clock leaves) and 289 ties in the base, laid by region from the data flow; the ECO revision made from them in metal and vias alone, with the same cells and fill as the base; the routed repair takes setup to +0.4 ns and repairs slew again on the extracted layout. Same RTL and constraints |
 | 1.4 | 0000a69 | runs/087 | a buffer fixed beside every port (clock roots included, the clock trees built after them) and a delay cell behind `rst_n`'s; spare ties within 60 um of their spares; nets that extract open routed again; Liberty setup and hold as tables over the pin's transition, checked with `sg13g2_buf_4` and `sg13g2_buf_1` at 10 ps; the ECO revision made again on the new base in metal and vias alone. New front-end masks. Same RTL and constraints |
-
-Cell counts: sign-off's size check counts every standard cell of the
-synthesized netlist (40,068, SRAMs aside). The figure of 36,668 leaves out the
-3,392 tie cells and 8 port buffers of that same netlist. The placed and routed
-block holds more (45,958 cells besides fill in release 1.4, the spare pool
-and boundary buffers included), since placement shares the ties (1,045 left) and the clock tree,
-its balancing pads, the repairs and the spare pool add cells.
-
-The SDC sets no clock-path slew limit, so no own clock-slew script stands
-beside the command's typical-corner check.
+| 1.5 | aa2f3cf | runs/088 | views and records on release 1.4's masks: Liberty setup and hold as tables over the data pin's transition (to 0.5 ns at slow) and the clock pin's (to 0.25 ns), clock-to-output and output transition over the clock pin's transition and the load (to 156 fF), pin limits at the tables' ends, a check at every table point and midpoint within 10 ps and at most 2 ps optimistic; the worst paths of both revisions on record; the wire ordering check. Same RTL, constraints, flow and layouts |
 
 ## Using the repository
 
@@ -176,10 +129,11 @@ database (about 15 minutes at 8 threads, measured on a clean clone of commit
 | `make views` | hand-off views of a routed revision (`VIEW_BUILD`, `VIEW_NAME`) |
 | `make eco-copy`, `make eco-function` | the ECO's patched sources in `build/eco/src`, and their lock, design and bench checks |
 | `make eco_synth eco` | the ECO revision's synthesis and its layout on the base's routed database (`build/srme_eco/`) |
-| `make signoff` | both revisions to GDS and views, the whole `signoff run` on each, and the own checks |
+| `make signoff` | both revisions to GDS and views, the whole `signoff run` on each, the own checks and the worst paths |
 | `make release` | `signoff run --release` on both revisions, after `make signoff`, and the layouts held to `runs/release_digests.txt` |
 | `make release-digests` | the digest listing of the layouts just built, to commit with a release |
 | `make own-checks`, `make eco-own-checks` | the project's own checks on each revision's final database |
+| `make worst-paths`, `make eco-worst-paths` | the five worst setup paths in `func` at slow and hold paths at fast in both modes, with stage and make-up, on the sign-off parasitics (`build/srme*/reports/worst_paths.txt`) |
 | `make prove-mutant-11` | the proof that mutant 11 cannot be told apart at the pins (SBY, abc pdr; about a minute; not in CI) |
 
 Every stage of the flow runs at `NUM_THREADS` threads, 8 unless you set it.
