@@ -112,11 +112,13 @@ Open items, each left as it is:
 
 The test command is `make test`. It runs the reference model's own checks,
 compares the committed vectors with the generator, and runs the installed
-`signoff` command on the bench, its mutants and coverage. `.ci/run` runs it,
-then the ECO revision's patches, model and bench, the flow through placement
-with its checks, the floorplan check and `signoff run --early` on the placed
-database (about 15 minutes at 8 threads, measured on a clean clone of commit
-419bb82 with an empty `HOME`).
+`signoff` command on the bench, its mutants and coverage. `.ci/run` runs it
+side by side with the ECO revision's patches, model and bench, and with the
+flow through placement with its checks, the floorplan check and `signoff run
+--early` on the placed database (20 minutes at 8 threads, measured on a clean
+clone of commit a73b9b7 with an empty `HOME`; one after another they took 39
+minutes on the same machine). The ECO bench's Verilator build, 16 minutes on
+one thread, sets that time.
 
 | command | what it does |
 |---|---|
