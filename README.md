@@ -106,7 +106,7 @@ Open items, each left as it is:
 | 1.2 | 773cb44 | runs/084 | clock power: delay behind the clock gates and in delay cells, trees of `sg13g2_buf_2` and `sg13g2_buf_4`, the SRAMs' lead held at their capture flops (15.42 mW, 3.70 mW in the clock tree). A flow without `optimize_mirroring`, whose layout repeats and is held to committed digests. The ECO revision's `scan_en` keeps the base's pin load. Same RTL and constraints |
 | 1.3 | 7a0bb7a | runs/086 | a pool of 984 spare cells (816 gates of 14 types, 96 buffers, 24 delay cells, 24 diodes, 24 scan flops on three lane-B clock leaves) and 289 ties in the base, laid by region from the data flow; the ECO revision made from them in metal and vias alone, with the same cells and fill as the base; the routed repair takes setup to +0.4 ns and repairs slew again on the extracted layout. Same RTL and constraints |
 | 1.4 | 0000a69 | runs/087 | a buffer fixed beside every port (clock roots included, the clock trees built after them) and a delay cell behind `rst_n`'s; spare ties within 60 um of their spares; nets that extract open routed again; Liberty setup and hold as tables over the pin's transition, checked with `sg13g2_buf_4` and `sg13g2_buf_1` at 10 ps; the ECO revision made again on the new base in metal and vias alone. New front-end masks. Same RTL and constraints |
-| 1.5 | aa2f3cf | runs/088 | views and records on release 1.4's masks: Liberty setup and hold as tables over the data pin's transition (to 0.5 ns at slow) and the clock pin's (to 0.25 ns), clock-to-output and output transition over the clock pin's transition and the load (to 156 fF), pin limits at the tables' ends, a check at every table point and midpoint within 10 ps and at most 2 ps optimistic; the worst paths of both revisions on record; the wire ordering check. Same RTL, constraints, flow and layouts |
+| 1.5 | aa2f3cf | runs/088 | views and records on release 1.4's masks: Liberty setup and hold as tables over the data pin's transition (to 0.5 ns at slow) and the clock pin's (to 0.25 ns), clock-to-output and output transition over the clock pin's transition and the load (to 156 fF), pin limits at the tables' ends, a check at every table point and midpoint within 10 ps and at most 2 ps optimistic; the worst paths of both revisions on record; the wire ordering check. Same RTL, constraints, flow through GDS and layouts |
 
 ## Using the repository
 
