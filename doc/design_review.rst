@@ -349,8 +349,9 @@ in the same way and adds rows here.
      - ``scan_en`` is constant in both modes, so its paths to the gates' test
        enables are not timed, and shift clocks every gated tree.
      - low
-     - None. ``scan_en`` is a static test control by the interface, and shift
-       power is not a target.
+     - None. ``scan_en`` is held by case analysis in each signed-off mode, and
+       the chip times its switch between shift and capture with the shift
+       models (integration notes). Shift power is not a target.
      - none
    * - R41
      - Nothing bounds the pulse width through chains of delay cells.

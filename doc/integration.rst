@@ -66,8 +66,8 @@ Liberty models, which cover input edges up to 0.5 ns and loads up to 156 fF at
 slow (see Using the timing model).
 
 Run ``host_clk`` at its 50 MHz. The register port's behaviour at the pins was
-proved for 2 or 3 ``clk`` edges in each ``host_clk`` cycle, a host clock of 38
-to 57 MHz with ``clk`` at 115 MHz (runs/087). With ``host_clk`` as fast as
+proved for a ``host_clk`` period of 17.39 to 26.085 ns (38.3 to 57.5 MHz) with
+``clk`` at 115 MHz (runs/087). With ``host_clk`` as fast as
 ``clk`` a status read that follows a model reset can return a stale value.
 
 Resets and test pins

@@ -199,8 +199,8 @@ before the step's snapshot edge. In terms of step n while the engine runs:
 A later ``in_valid`` before the same snapshot edge overwrites an earlier one,
 which is then never used. Beat n appears in s0 of step n + 1, so an input that
 you send in reaction to beat n is first used by step n + 2. While ``rst_n`` is
-asserted ``in_valid`` is ignored, and the model reset clears the holding
-register to 0.
+asserted, and at the first two ``clk`` edges after it rises, ``in_valid`` is
+ignored, and the model reset clears the holding register to 0.
 
 Model output
 ------------
@@ -243,7 +243,8 @@ The register port is a four-phase request and acknowledge handshake on
 #. The block performs the access and raises ``host_ack``. For a read,
    ``host_rdata`` holds the data for as long as ``host_ack`` is high.
 #. The host drops ``host_req``.
-#. The block drops ``host_ack``.
+#. The block drops ``host_ack`` at the first rising edge of ``host_clk`` at
+   which ``host_req`` is low.
 
 ``host_rdata`` is meaningful only while ``host_ack`` is high at the end of a
 read. At any other time, and during a write's acknowledge, its value is
@@ -270,8 +271,9 @@ is high, but never before the third or fourth edge after the edge at which the
 previous ``host_ack`` rose (which one depends on the phase between the
 clocks). A host that raises the next request as soon as ``host_ack`` falls can
 therefore wait up to two cycles more. After either reset the table holds for a
-request that is first seen at the fifth edge after the reset ends or later. A
-transfer that a reset meets takes longer, as described under Resets.
+request that is first seen at the fifth rising edge of ``host_clk`` after the
+reset pin rises, or later. A transfer that a reset meets takes longer, as
+described under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -473,9 +475,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop reset
-synchronizer on its own clock. Each must be held for at least 4 cycles of its
-own clock while both clocks run, which covers the two synchronizer stages and
-leaves margin. The clocks must run because some state (the
+synchronizer on its own clock. Each must be held low for at least 4 periods of
+its own clock while both clocks run, which covers the two synchronizer stages
+and leaves margin. The clocks must run because some state (the
 copy of the model reset that disables the SRAMs, ``psi_c`` and the input
 snapshot) reaches its reset value only on clock edges, and because the other
 side of the port must see the request or done level fall. With ``test_mode`` =
@@ -502,13 +504,17 @@ transfer while the logic behind it is in reset.
        the clocks
      - everything else
    * - while asserted
-     - no access is performed, ``in_valid`` is ignored, no beat is given
+     - no access is performed, ``in_valid`` is ignored (also at the first two
+       ``clk`` edges after ``rst_n`` rises), no beat is given
      - no request is accepted and ``host_ack`` stays low
    * - transfer in flight
      - performed after the model side leaves reset, and the host sees only a
-       longer wait for its acknowledge
-     - a write may or may not take effect and is never acknowledged, a read has
-       no effect
+       longer wait for its acknowledge, unless it was performed before the
+       reset and is acknowledged within two ``host_clk`` cycles of the
+       assertion
+     - never acknowledged; a write may or may not take effect, and a read
+       changes no register, except that a read refused while the engine runs
+       may or may not set the access error
 
 Model reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,11 +523,15 @@ The model side tells the host side when it is ready. A model reset clears that
 ready level, and the model side sets it again once it has seen the request
 level low after the reset. While ready is low the host side drops its request
 level and ignores done, and afterwards it raises again only a transfer that it
-has not acknowledged. A transfer in flight when ``rst_n`` asserts is therefore
-performed after the reset, even if the model side had already performed it
-before. A read returns the value after the reset. A transfer that the host
-starts while ``rst_n`` is asserted waits until the model side leaves reset.
-A done level from before the reset can never complete the next transfer.
+has not acknowledged. A transfer that the model side has already performed
+when ``rst_n`` asserts can still be acknowledged at one of the next two rising
+edges of ``host_clk``, also while ``rst_n`` is asserted. It then counts as
+performed before the reset: a read returns the value of before the reset, and
+the reset clears what a write stored outside the SRAMs. Every other transfer in
+flight is performed after the reset, even if the model side had already
+performed it, and a read then returns the value after the reset. A transfer
+that the host starts while ``rst_n`` is asserted waits until the model side
+leaves reset. A done level from before the reset can never complete the next transfer.
 
 Host reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,23 +539,24 @@ Host reset during a transfer
 A transfer is cut by a host reset when ``host_rst_n`` asserts after
 ``host_req`` rises and before ``host_ack`` rises. ``host_ack`` is then never
 raised for it. A cut write may or may not take effect, so you must write it
-again or read it back, and a cut read has no effect. If ``host_rst_n`` asserts
-while ``host_ack`` is high, the transfer has already taken effect and
-``host_ack`` falls at once. After the host reset you must drive ``host_req`` low
-and start the transfer again.
+again or read it back. A cut read changes no register, except that a read
+refused while the engine runs may or may not set the access error. If
+``host_rst_n`` asserts while ``host_ack`` is high, the transfer has already
+taken effect and ``host_ack`` falls at once. After the host reset you must
+drive ``host_req`` low and start the transfer again.
 
 The flops that hold the address, write data, write bit and read data between
 the clocks have no reset and load only while the other side is idle. A reset on
 one side therefore never changes data that the other side is sampling, and no
-register other than the addressed one can change.
+register other than the addressed one and the access error can change.
 
 Both resets
 ~~~~~~~~~~~
 
 Both resets may overlap in any order, each held for at least its own minimum,
-and may be released in either order. The outcome is that of both. The transfer
-in flight is never acknowledged, a cut write may or may not take effect, and
-model reset seen is set.
+and may be released in either order. The outcome is that of both. A transfer
+in flight when both are asserted is never acknowledged, a cut write may or may
+not take effect, and model reset seen is set.
 
 After a reset
 ~~~~~~~~~~~~~
@@ -590,16 +601,18 @@ Where requests meet
        the port performs one at a time, and model reset seen is set only while
        the model side performs nothing.
    * - step count read while running
-     - Returns the count at some cycle between the rise of ``host_req`` and
-       the rise of ``host_ack``.
+     - Returns the count of some ``clk`` cycle after the rise of ``host_req``
+       and before the rise of ``host_ack``.
    * - model reset and host reset together
      - As under Both resets, with the order free.
    * - access repeated after a model reset
      - See the next table.
 
-An access in flight during a model reset is performed again after it. The
-repeat has no side effect beyond storing its data again, so it is harmless for
-every register except the W1C bits, and of those only model reset seen matters.
+An access in flight during a model reset is performed again after it, unless
+it is acknowledged within two ``host_clk`` cycles of the assertion as
+described under Model reset during a transfer. The repeat has no side effect
+beyond storing its data again, so it is harmless for every register except the
+W1C bits, and of those only model reset seen matters.
 
 .. list-table::
    :header-rows: 1
