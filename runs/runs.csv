@@ -36,3 +36,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 086,2026-12-26,7a0bb7a,signoff,0.424,0.000,0.070,0,0,589446,release 1.3 from a clean checkout; SIGNOFF PASS srme and srme_eco; ECO in metal and vias only (0 cells added moved resized removed; layers below Metal1 identical); power 15.66 mW clock tree 3.80 mW; ECO 0.03 mW over the base; second build gives the same digests
 087,2026-12-26,6f98131 to 0000a69,signoff,0.419,0.000,0.071,0,0,592416,release 1.4 from a clean checkout; SIGNOFF PASS srme and srme_eco; a buffer fixed beside every port (inputs at most 8.1 fF clk 9.8 fF at slow); spare ties within 60 um; Liberty checks as transition tables within 6.8 ps with sg13g2_buf_1; ECO 0 cells added moved resized removed; power 15.67 mW clock tree 3.81 mW; ECO 0.035 mW over the base; trials b1 to b4 c1 and ECO trials e1 to e3; four release builds failed before
 088,2026-12-27,c3e648a to aa2f3cf,signoff,0.419,0.000,0.071,0,0,592416,release 1.5 from a clean checkout on release 1.4's layouts (digests equal); SIGNOFF PASS srme and srme_eco; Liberty tables over data and clock pin transition and load within 1.1 ps of flat timing at every point and midpoint and 1.9 ps with buf_1 buf_4 buf_16 (at most 1.7 ps optimistic); before: release 1.4 models up to -230.9 ps; worst paths of both revisions; extractor wire ordering check
+089,2026-12-27,f361e1d with the locked limits of 31000 cells,size,,,,,,,lock and size checks of both revisions on the release netlists against cells = 31000 (bar 46500); PASS; srme 40068 synthesized 36668 counted; srme_eco 40236 and 36836; no layout run

@@ -1,7 +1,7 @@
 # Quogue-SRME model engine: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                          # ceiling: twice the planned 31,000 cells
+cells = 31000                          # the planned size; sign-off allows 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0                      # static drop on each rail

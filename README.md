@@ -37,7 +37,7 @@ new timing models and records (runs/088). Each figure below is from the release
 | pins | one buffer within 40 um of every pin; at most 10 fF at inputs, 15 fF at the clocks (slow) | inputs at most 8.1 fF, `clk` 9.8 fF, `host_clk` 6.5 fF (`scripts/check_pin_cap`) | the same |
 | scan shift | 25 MHz, full scan | setup +23.16 ns in `shift`; 8 chains, 386 or 387 flops on chains 0 to 6 (the 24 spare flops among them), 93 on chain 7 | setup +23.03 ns in `shift`; the same chains, the 12 `Vd` flops being spare flops on them |
 | clock tree | spread of `clk` at most 0.5 ns at slow (SRAMs' early clock aside) | 0.430 ns slow, SRAMs 0.55 to 0.95 ns ahead of their capture flops (`scripts/clock_report`) | 0.449 ns slow, the base's tree (frozen) |
-| size | about 31,000 cells planned; corrected to the measured size at FRAC_W = 6 | 40,068 synthesized cells (36,668 without 3,392 tie cells and 8 port buffers) | 40,236 synthesized cells (36,836 logic cells) |
+| size | about 31,000 cells, which sign-off holds to at most 1.5 times (46,500, buffers and ties aside) | 40,068 synthesized cells, 1.29 times the plan; the size check counts 36,668 without 3,392 tie cells and 8 port buffers (runs/089) | 40,236 synthesized cells, 1.30 times the plan; 36,836 counted |
 | SRAMs | twelve 512x32 | twelve, 956,638.8 um2 | unchanged (frozen) |
 | outline | four times as tall as wide from 52% starting utilization | die 840.96 x 3,363.84 um (2,828,855 um2), 52.07% starting, 56.5% routed | same outline (frozen) |
 | layers | Metal1 to TopMetal1, TopMetal2 is the chip's | nothing on TopMetal2 | same |
